@@ -78,17 +78,19 @@ ci: lock bench coverage mutants lce_bank-place early check-floorplan selftest
 # Every level from RTL to GDS and every check, partitions first; the top reads
 # their runs. Hours at THREADS=8.
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run (CI cannot record).
+SIGNOFF_FLAGS ?=
 
 signoff: signoff-lce_bank signoff-lce_xbar signoff-lce_top flat-sta
 
 signoff-lce_bank: build/lce_bank/6_final.gds build/lce_bank/1_synth.v
-	signoff run signoff/lce_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/lce_bank
+	signoff run signoff/lce_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lce_bank
 
 signoff-lce_xbar: build/lce_xbar/6_final.gds build/lce_xbar/1_synth.v
-	signoff run signoff/lce_xbar.toml -j $(SIGNOFF_JOBS) --out build/signoff/lce_xbar
+	signoff run signoff/lce_xbar.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lce_xbar
 
 signoff-lce_top: build/lce_top/6_final.gds build/lce_top/1_synth.v
-	signoff run signoff/lce_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/lce_top
+	signoff run signoff/lce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lce_top
 
 clean:
 	rm -rf build/*

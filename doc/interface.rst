@@ -361,11 +361,13 @@ the stage's register in cycle ``n``.
    * - 7
      - M
      - bank
-     - mismatch count per slot (9 bits), equality bits
+     - increment per slot (10 bits): the slot's mismatch count, plus the
+       other slot's when both carry one group (R17); inequality bits
    * - 8
      - A
      - bank
-     - accumulator update; summary register
+     - accumulator update, each entry adding its increment in place;
+       summary register from the broadcast group's entry and the increments
    * - 9
      - D
      - top, controller

@@ -175,10 +175,10 @@ module lce_bank
   );
 
   // SHADOW COPIES AND COMPARE
-  logic [1:0][GrpBits-1:0]   c_grp;
   logic [1:0][GrpBits-1:0]   m_grp;
-  logic [1:0][WordCount-1:0] m_mismatch;
-  logic [1:0][HistDepth-2:0] m_eq;
+  logic [1:0][GrpBits-1:0]   c_grp;
+  logic [1:0][WordCount-1:0] c_mismatch;
+  logic [1:0][HistDepth-2:0] c_eq;
 
   for (genvar h = 0; h < 2; h++) begin : gen_half
     logic [Copies-1:0][WordBits-1:0]  rdata;
@@ -226,9 +226,9 @@ module lce_bank
       .rdata_i      (rdata),
       .prev_word_o  (prev_word[h]),
       .c_grp_o      (c_grp[h]),
-      .m_grp_o      (m_grp[h]),
-      .m_mismatch_o (m_mismatch[h]),
-      .m_eq_o       (m_eq[h])
+      .c_mismatch_o (c_mismatch[h]),
+      .c_eq_o       (c_eq[h]),
+      .m_grp_o      (m_grp[h])
     );
   end
 
@@ -257,14 +257,14 @@ module lce_bank
     .scan_en_i         (scan_en),
     .c_word_vld_i      (cmp_vld_q),
     .c_word_grp_i      (c_grp),
+    .c_word_mismatch_i (c_mismatch),
+    .c_word_eq_i       (c_eq),
     .c_lose_vld_i      (c_lose_vld_q),
     .c_lose_grp_i      (c_lose_grp_q),
     .c_eop_vld_i       (c_eop_vld_q),
     .c_eop_grp_i       (c_eop_grp_q),
     .m_word_vld_i      (m_vld_q),
     .m_word_grp_i      (m_grp),
-    .m_word_mismatch_i (m_mismatch),
-    .m_word_eq_i       (m_eq),
     .m_lose_vld_i      (m_lose_vld_q),
     .m_lose_grp_i      (m_lose_grp_q),
     .m_eop_vld_i       (m_eop_vld_q),

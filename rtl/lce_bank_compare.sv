@@ -1,4 +1,5 @@
-// One half's S, C and M stages: holds the new word beside the SRAM read, counts changed bits and checks equality.
+// One half's S, C and M stages: holds the new word beside the SRAM read, counts changed bits
+// (the count is summed at C and registered by the accumulators) and checks equality.
 module lce_bank_compare
   import lce_pkg::*;
 #(
@@ -19,9 +20,9 @@ module lce_bank_compare
   input  logic [Copies-1:0][WordBits-1:0]  rdata_i,       // S
   output logic [WordBits-1:0]              prev_word_o,   // S
   output logic [GrpBits-1:0]               c_grp_o,
-  output logic [GrpBits-1:0]               m_grp_o,
-  output logic [WordCount-1:0]             m_mismatch_o,
-  output logic [HistDepth-2:0]             m_eq_o
+  output logic [WordCount-1:0]             c_mismatch_o,  // C, combinational
+  output logic [HistDepth-2:0]             c_eq_o,
+  output logic [GrpBits-1:0]               m_grp_o
 );
 
   function automatic logic [SliceCount-1:0] count_slice(logic [SliceBits-1:0] bits);
@@ -122,7 +123,6 @@ module lce_bank_compare
     c_grp_q  <= s_grp_q;
   end
 
-  assign c_grp_o = c_grp_q;
 
   // SUM
   logic [7:0][SliceCount:0]   sum2;
@@ -143,10 +143,14 @@ module lce_bank_compare
     mismatch_d = {1'b0, sum8[0]} + {1'b0, sum8[1]};
   end
 
+  assign c_grp_o      = c_grp_q;
+  assign c_mismatch_o = mismatch_d;
+  assign c_eq_o       = c_eq_q;
+
   // M STAGE
+  // The accumulators register the merged counts themselves; only the group
+  // goes on here.
   logic                 m_clk;
-  logic [WordCount-1:0] m_mismatch_q;
-  logic [HistDepth-2:0] m_eq_q;
   logic [GrpBits-1:0]   m_grp_q;
 
   lce_clock_gate u_m_gate (
@@ -157,13 +161,9 @@ module lce_bank_compare
   );
 
   always_ff @(posedge m_clk) begin
-    m_mismatch_q <= mismatch_d;
-    m_eq_q  <= c_eq_q;
     m_grp_q <= c_grp_q;
   end
 
-  assign m_mismatch_o = m_mismatch_q;
-  assign m_eq_o  = m_eq_q;
   assign m_grp_o = m_grp_q;
 
 endmodule
