@@ -809,6 +809,16 @@ module lce_tb;
     run_pass(pass_b);
     expect_kind(GroupB, DecCommit, "R23", "taint count expired");
 
+    // a loser of B in the cycle of B's own mark belongs to the pass that ends
+    run_pass(pass_b);
+    c = core_cycle + 2;
+    put(c, 0, make_word(GroupB, 0, 11, pass_data(pass_b.seed, GroupB, 0), 1'b1));
+    put(c, 1, make_word(GroupA, 4, 10, pass_data(pass_a.seed, GroupA, 4), 1'b0));
+    put(c, 6, make_word(GroupB, 4, 11, pass_data(pass_b.seed, GroupB, 4), 1'b0));
+    prior = decision_count[GroupB];
+    wait_dec(GroupB, prior, "R18");
+    expect_kind(GroupB, DecReissue, "R18", "loser in the cycle of its group's mark");
+
     // a loss also holds back an oscillation by repeat
     pass_f.seed = 106;
     run_pass(pass_f);
