@@ -22,6 +22,11 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the same scan and test ports; test_mode holds the bank's SRAMs in test, and the crossbar has none"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,6 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/parasitics.tcl
 
 read_db $build/6_grt.odb
 set ::clock_tree_built 1
@@ -25,8 +26,6 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+load_routed_parasitics $build/6_final.spef
+report_routed_timing
 report_cell_counts
