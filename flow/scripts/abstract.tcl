@@ -73,7 +73,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $routed } {
+  # extract_parasitics annotates no driver in this session (44,057 left unannotated on
+  # the crossbar, run R6), so its SPEF is written and read back, then removed.
+  set spef [file rootname $::env(PARTITION_ODB)]_$corner.spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  report_parasitic_annotation
 } else {
   estimate_parasitics -placement
 }

@@ -1,6 +1,6 @@
 # ROUTED PARASITICS
-# In a session with the corners SS and FF, extract_parasitics annotates neither: on the
-# crossbar's routed database 44,057 drivers stayed unannotated, and the route stage read
+# extract_parasitics annotates no driver, in a session with one corner as with two: on
+# the crossbar's routed database 44,057 drivers stayed unannotated, and the route stage read
 # setup +117.8 ps where sign-off read -121.6 ps (run R6). The SPEF that the extractor
 # writes equals sign-off's below its header, and read back for each corner it gives
 # sign-off's -121.6 ps, so it is written and read once for each corner: one set of
