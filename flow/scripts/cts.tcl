@@ -1,5 +1,6 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/clock_balance.tcl
 
 read_db $build/4_place.odb
 load_constraints
@@ -133,6 +134,12 @@ foreach ram $ram_clocks {
 # the tree built.
 set ::clock_tree_built 1
 load_constraints
+estimate_parasitics -placement
+
+# Early gates take buffers to within 25 ps of the mean, half of sign-off's 55.6 ps, so
+# that routing may move a branch by the other half.
+balance_clock_gates BUFx4_ASAP7_75t_L 25 6
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
