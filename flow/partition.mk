@@ -10,6 +10,14 @@ ROUTE_ITERATIONS ?= 8
 GRT_REPAIR ?= 1
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 10
+# Post-route ECO (flow/scripts/eco_repair.tcl): hold margin at FF for the top's flat
+# timing, 4 to 6 ps worse than a block alone ('signoff help closing', asap7 at size);
+# setup margin for the touched nets' new wires; slew and capacitance margin in percent
+# of Liberty's limits; clock gate balance (flow/scripts/clock_balance.tcl), 1 or 0.
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 10
+ECO_CLOCK_BALANCE ?= 1
 
 PARTITIONS := lce_bank lce_xbar
 # Placement density a little above each level's standard-cell share of its free area
@@ -39,10 +47,12 @@ PARTITION_SCRIPTS := flow/scripts/session.tcl flow/scripts/checks.tcl flow/scrip
 partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
 	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 
 define partition_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-report $(1)-cts $(1)-grt $(1)-route $(1)-gds $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-report $(1)-cts $(1)-grt $(1)-route $(1)-gds $(1)-eco \
+	$(1)-clean
 
 $(1)-synth: build/$(1)/1_synth.v
 build/$(1)/1_synth.v: flow/$(1)/config.mk $$($(1)_RTL)
@@ -79,11 +89,26 @@ build/$(1)/6_grt.odb: build/$(1)/5_cts.odb flow/scripts/grt.tcl $(PARTITION_SCRI
 	$$(call partition_stage,$(1),flow/scripts/grt.tcl,6_grt)
 
 $(1)-route: build/$(1)/6_final.odb
-build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/6_grt.odb flow/scripts/route.tcl $(PARTITION_SCRIPTS)
+build/$(1)/6_route.odb build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/6_grt.odb flow/scripts/route.tcl \
+		flow/scripts/parasitics.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/route.tcl,6_route,$(ROUTE_THREADS))
 
 $(1)-gds: build/$(1)/6_final.gds
 build/$(1)/6_final.gds: build/$(1)/6_final.def
+	$$(call stream_gds,$(1))
+
+# POST-ROUTE ECO
+# Repair on the routed database (6_route.odb, before fill), then the touched nets routed
+# again, fill, and 6_final.odb, .def, .v and .gds written over the route stage's. The
+# second stage's detailed route holds the whole routed block: on the crossbar about
+# 16 GB whatever the thread count (run R6).
+$(1)-eco: build/$(1)/6_eco.odb
+build/$(1)/6_eco_repair.odb: build/$(1)/6_route.odb flow/scripts/eco_repair.tcl flow/scripts/parasitics.tcl \
+		flow/scripts/clock_balance.tcl $(PARTITION_SCRIPTS)
+	$$(call partition_stage,$(1),flow/scripts/eco_repair.tcl,6_eco_repair)
+build/$(1)/6_eco.odb: build/$(1)/6_eco_repair.odb flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl \
+		$(PARTITION_SCRIPTS)
+	$$(call partition_stage,$(1),flow/scripts/eco_route.tcl,6_eco_route,$(ROUTE_THREADS))
 	$$(call stream_gds,$(1))
 
 $(1)-clean:

@@ -1,0 +1,152 @@
+source flow/scripts/session.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/parasitics.tcl
+source flow/scripts/clock_balance.tcl
+
+# POST-ROUTE REPAIR, FIRST ECO STAGE
+# The routed database before fill; its wires stay but on the nets that the repair
+# touches, which eco_route.tcl routes again. No repair runs after detailed routing in
+# route.tcl, and the crossbar's sign-off found 1,718 setup misses, 13 hold misses and
+# 187 slew misses there (run R5).
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+load_constraints
+set_routing_layers -signal M2-M5 -clock M4-M5
+set block [ord::get_db_block]
+
+# PARASITICS
+# Untouched nets keep their extracted wires; the resizer estimates the ones it changes
+# from placement (EST-0027), as in the ECO rounds of 'signoff help closing' (ECOs).
+load_routed_parasitics $build/6_eco_repair_before.spef
+report_routed_timing
+
+# SNAPSHOT
+# Cells by master and place, nets by their pins, to find afterwards which wires to remove.
+proc snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return [list $cells $nets]
+}
+lassign [snapshot] cells_before nets_before
+
+# Every placed cell is locked, so that legalisation moves only the repair's new and
+# resized cells, and their neighbours' wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# REPAIR
+# Hold keeps ECO_HOLD_MARGIN at FF beyond the SDC's 8 ps of uncertainty: flat timing read
+# hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing',
+# asap7 at size). Setup keeps ECO_SETUP_MARGIN for the touched nets' new wires.
+global_route -start_incremental
+# Clock gates whose registers arrive early take buffers first (clock_balance.tcl), so
+# that hold is repaired on the clock that sign-off will see; ECO_CLOCK_BALANCE=0 keeps
+# the tree as it is.
+if {$::env(ECO_CLOCK_BALANCE)} {
+  balance_clock_gates BUFx4_ASAP7_75t_L 25 6
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# New and resized cells are placed beside their old places; a resized cell is unlocked
+# so that it may move if it grew.
+foreach inst $locked {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net is routed again when its pins changed or one of its cells moved or took a master
+# of another footprint. A swap of flavour keeps every pin shape (the L, R and SL cells
+# share their layout but for the implant), so its wires stay. An ECO's detailed route
+# can also stop on an untouched net whose pin lost its access point (DRT-1231, 'signoff
+# help closing'): those are named by the router.
+proc footprint {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+lassign [snapshot] cells_after nets_after
+set moved {}
+set swapped 0
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    dict set moved $name 1
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {$before eq $cell} {
+    continue
+  }
+  if {[lrange $before 1 end] eq [lrange $cell 1 end]
+      && [footprint [lindex $before 0]] eq [footprint [lindex $cell 0]]} {
+    incr swapped
+    continue
+  }
+  dict set moved $name 1
+}
+utl::info FLW 703 "$swapped cells took a master of the same footprint; their wires stay"
+set destroyed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_after $name]} {
+    continue
+  }
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$touched} {
+    foreach pin [dict get $nets_after $name] {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 702 "[dict size $moved] cells new, moved or resized; wires of $destroyed nets removed"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $build/6_eco_congestion.rpt
+global_connect
+
+# The resizer's own estimates for the changed nets, the SPEF for the others.
+report_routed_timing
+report_cell_counts
+check_constraints
+
+write_db $build/6_eco_repair.odb
