@@ -111,6 +111,17 @@ databases.
      - 1,467 router violations, 16 DRC
      - 111.9 x 153.4 um, 22% (28.0% placed)
      - `Routing the partitions (R5)`_
+   * - R6
+     - ``lce_xbar``
+     - sign-off run of the R5 layout; ECO repair stage; tree stage with
+       balanced gates (not routed)
+     - -121.6 at sign-off; +9.9 after the ECO repair (estimate)
+     - -82,381 at sign-off; 0 after the ECO repair (estimate)
+     - -7.4 at sign-off; +5.0 after the ECO repair (estimate)
+     - 0
+     - 1,448 router markers, 413 shorts, 16 DRC (R5 layout)
+     - 111.9 x 153.4 um, 31.5%
+     - `Closing the crossbar (R6)`_
    * - T4, T5
      - ``lce_top``
      - global route
@@ -471,3 +482,84 @@ setup 239 ps worse than OpenROAD's own extractor did (+117.8 ps).
 The top's detailed route (T5, 6 threads, 5 iterations allowed) left 7,201
 violations after its first iteration and was still running when the
 session's work was landed, so the top has no routed database.
+
+Closing the crossbar (R6)
+-------------------------
+
+R6 starts from R5's routed crossbar (``build/lce_xbar/6_route.odb`` and
+``6_final.odb``, 1,467 router markers after 6 capped iterations). Commands:
+``signoff run signoff/lce_xbar.toml -j 6 --out build/signoff/lce_xbar``,
+``make lce_xbar-eco`` (its first stage, ``build/lce_xbar/6_eco_repair.odb``),
+``make build/views/lce_xbar_{SS,TT,FF}.lib PARTITION_STAGE=6_final``, and the
+tree stage of the R5 placement with ``flow/scripts/clock_balance.tcl``.
+Reports: runs/reports/lce_xbar_signoff.txt, lce_xbar_timing.txt,
+lce_xbar_route.txt, lce_xbar_eco.txt, lce_xbar_clocks.txt.
+
+1. **Extraction.** The route stage's +117.8 ps of setup was timed without
+   wires: ``extract_parasitics`` annotates no driver, in a session with one
+   corner as with two (44,057 unannotated). The SPEF it writes equals
+   sign-off's below the header. Read back for each corner, with the SDC read
+   again on the wires, OpenROAD gives sign-off's figures: setup -121.6 ps at
+   SS, hold -7.4 ps at FF, 187 slew misses. ``flow/scripts/parasitics.tcl``
+   does this for the route and ECO stages, and ``abstract.tcl`` for the
+   views; the views of T3 to T5 and earlier routed reports carried no wire
+   delay.
+2. **Where the router's markers lie.** 1,315 of 1,467 lie in x 40 to 60 um,
+   y 45 to 135 um, and 1,010 within 0.7 um of the two M5 strap pairs at
+   x 47.0 and 52.4 um (``scripts/drc_places.py``), M2 first (354 end-of-line
+   keep-out, 286 shorts). There the horizontal crossing words meet: M2
+   carries 788 to 859 um of wire in a 1 um column over y 70 to 120 um against
+   591 um in the median column, and the straps' M2-M5 via stacks at every
+   rail cut M3 and M4 beside them. Global routing saw no overflow with a
+   tenth of each layer kept. Kept at 35% (M2) and 25% (M4) over that band,
+   it was still removing overflow after 27 extra iterations and was
+   stopped: the crossing traffic has no other way across. It is a local
+   capacity limit, not pin access; the remedies are more detailed-route
+   iterations (R5 was still falling, 2,147 to 1,467) and fewer local wires
+   in the band (cell padding or a lower density there, from placement).
+3. **Detailed route memory.** The crossbar's detailed route does not fit
+   this pass's 14 GB share. R5 (8 threads) held 16.1 GB after its first
+   iteration and peaked at 19.9 GB. At 6 threads from the global route it
+   held 6.2 GB at 10% of its first iteration and 9.9 GB at 20%; resumed on
+   the routed database it held 18.3 GB before its first iteration ended, and
+   at 2 threads 9.8 GB and climbing after 6 minutes; glibc's arena limit
+   (``MALLOC_ARENA_MAX=2``) changed nothing. Each was stopped. The memory
+   follows the routed design, not the threads. No detailed route ran in R6,
+   so the layout signed off is still R5's.
+4. **Post-route ECO** (``make LEVEL-eco``, ``flow/scripts/eco_repair.tcl``
+   then ``eco_route.tcl``). The first stage reads ``6_route.odb``, the
+   extracted SPEF for each corner, balances the clock gates, runs
+   ``repair_design``, ``repair_timing`` for setup (10 ps margin) and hold
+   (5 ps margin at FF, for the top's flat timing) under incremental global
+   routing, legalises only new and resized cells, and removes the wires of
+   every net whose pins changed or whose cells moved or changed footprint
+   (a flavour swap keeps its wires). On the crossbar, in 4 minutes at about
+   3 GB: 31 clock buffers, 167 slew buffers, 1,107 resized cells (828 flavour
+   swaps, of which 621 keep their wires), 136 hold buffers; wires of 769
+   nets removed; setup +9.9 ps at SS and hold +5.0 ps at SS and FF on SPEF
+   and placement estimates; 10 pins 7 to 19 ps over the slew limit, flop
+   outputs (SDFHx1, barred from resizing) into BUFx12f repeaters. The
+   second stage, detailed route, fill, final DB, DEF, netlist and GDS, was
+   not run (item 3).
+5. **Clocks.** Port skew comes from the tree's approach, not its wires: the
+   ten gates of fewer than 64 sinks (eight slot ``lose`` gates, the
+   collision and end-of-pass gates) drive their flops themselves and
+   clocked them at 209 to 252 ps, and the queue's 64-entry gated tree at
+   264 to 290 ps, against a mean of 326 ps at SS set by the 4,344 flops
+   behind the port and slot word trees. The ICGx1 of the collision gate
+   drives 17 flops and gave 99.5 ps of clock slew at TT (limit 60 ps).
+   ``clock_balance.tcl`` buffers each gate whose registers' mean lies more
+   than 25 ps before the block's. At the tree stage of the R5 placement
+   (placement estimates, SS): registers 117.7 ps before to 35.1 ps after the
+   mean, 153 beyond 55.6 ps, became 30.6 ps before to 32.6 ps after, none
+   beyond, for 41 buffers, with setup +0.3 ps and hold +9.5 ps after the
+   stage's repair. In the ECO stage, on extracted wires: 31 buffers, 36.0 ps
+   before to 42.2 ps after. Neither is routed.
+6. **Sign-off of the R5 layout** (27 minutes at ``-j 6`` beside other runs):
+   SIGNOFF FAIL, 17 checks passed. structure now passes with the
+   ``[[allow]]`` entry for ``test_mode`` (the run failed only on its stale
+   pending row, since removed). Open as in R5: routing (1,448 markers, 413
+   shorts), drc (16 M4), lvs (165 shorts), slack, clocks, electrical, ir
+   (0.77%), gatesim, record. Utilisation 31.5%.
+7. **Views.** The timing views of ``build/lce_xbar/6_final.odb`` (R5's
+   layout, before the ECO), one corner a session, now on extracted wires.
