@@ -53,7 +53,11 @@ register latency less the insertion delay that the partition's timing view
 gives. The SRAM clock pins join an ungated leaf of the register tree of
 their level, not a separate macro tree. In a partition, only the port's net
 and gated nets of at least 64 flops get trees; the bank's 256 accumulator
-clock gates drive their 18 flops each directly. ``ring_clk`` (10 ns,
+clock gates drive their 18 flops each directly. A gate whose registers
+arrive on average more than 25 ps before the level's mean register latency
+then takes buffers, after it when it has no tree and ahead of it otherwise,
+so that the port registers stay within the 5% of the period that sign-off
+allows (``flow/scripts/clock_balance.tcl``). ``ring_clk`` (10 ns,
 asynchronous) reaches only the ring node in the top's west region.
 
 The two domains meet only at the ring node's request and acknowledge, each
