@@ -13,17 +13,22 @@ HOLD_MARGIN ?= 10
 # Post-route ECO (flow/scripts/eco_repair.tcl): hold margin at FF for the top's flat
 # timing, 4 to 6 ps worse than a block alone ('signoff help closing', asap7 at size);
 # setup margin for the touched nets' new wires; slew and capacitance margin in percent
-# of Liberty's limits; clock gate balance (flow/scripts/clock_balance.tcl), 1 or 0.
+# of Liberty's limits.
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
-ECO_CLOCK_BALANCE ?= 1
 
 PARTITIONS := lce_bank lce_xbar
 # Placement density a little above each level's standard-cell share of its free area
 # (bank 27%, crossbar 22%), so that the cells spread over the whole logic area.
 lce_bank_DENSITY := 0.40
 lce_xbar_DENSITY := 0.32
+
+# Clock gate balance at the tree and in the ECO (flow/scripts/clock_balance.tcl), 1 or 0.
+# The bank's 256 entry gates would each take buffers in the middle of its congested
+# column (runs R3, R4), which is not tried yet.
+lce_bank_CLOCK_BALANCE ?= 0
+lce_xbar_CLOCK_BALANCE ?= 1
 
 lce_bank_MACROS := fakeram7_64x256
 lce_xbar_MACROS :=
@@ -47,7 +52,7 @@ PARTITION_SCRIPTS := flow/scripts/session.tcl flow/scripts/checks.tcl flow/scrip
 partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
 	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 
 define partition_rules

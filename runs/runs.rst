@@ -503,7 +503,8 @@ lce_xbar_route.txt, lce_xbar_eco.txt, lce_xbar_clocks.txt.
    SS, hold -7.4 ps at FF, 187 slew misses. ``flow/scripts/parasitics.tcl``
    does this for the route and ECO stages, and ``abstract.tcl`` for the
    views; the views of T3 to T5 and earlier routed reports carried no wire
-   delay.
+   delay. 469 drivers stay unannotated: the tree builder's 468 dummy loads,
+   which drive nothing, and ``test_mode``.
 2. **Where the router's markers lie.** 1,315 of 1,467 lie in x 40 to 60 um,
    y 45 to 135 um, and 1,010 within 0.7 um of the two M5 strap pairs at
    x 47.0 and 52.4 um (``scripts/drc_places.py``), M2 first (354 end-of-line
@@ -533,8 +534,8 @@ lce_xbar_route.txt, lce_xbar_eco.txt, lce_xbar_clocks.txt.
    (5 ps margin at FF, for the top's flat timing) under incremental global
    routing, legalises only new and resized cells, and removes the wires of
    every net whose pins changed or whose cells moved or changed footprint
-   (a flavour swap keeps its wires). On the crossbar, in 4 minutes at about
-   3 GB: 31 clock buffers, 167 slew buffers, 1,107 resized cells (828 flavour
+   (a flavour swap keeps its wires). On the crossbar, in 5 minutes at
+   3.3 GB: 31 clock buffers, 167 slew buffers, 1,107 resized cells (828 flavour
    swaps, of which 621 keep their wires), 136 hold buffers; wires of 769
    nets removed; setup +9.9 ps at SS and hold +5.0 ps at SS and FF on SPEF
    and placement estimates; 10 pins 7 to 19 ps over the slew limit, flop
@@ -549,7 +550,9 @@ lce_xbar_route.txt, lce_xbar_eco.txt, lce_xbar_clocks.txt.
    behind the port and slot word trees. The ICGx1 of the collision gate
    drives 17 flops and gave 99.5 ps of clock slew at TT (limit 60 ps).
    ``clock_balance.tcl`` buffers each gate whose registers' mean lies more
-   than 25 ps before the block's. At the tree stage of the R5 placement
+   than 25 ps before the block's; ``LEVEL_CLOCK_BALANCE`` in
+   ``flow/partition.mk`` turns it on for the crossbar and off for the bank,
+   whose 256 entry gates would take buffers in its congested column. At the tree stage of the R5 placement
    (placement estimates, SS): registers 117.7 ps before to 35.1 ps after the
    mean, 153 beyond 55.6 ps, became 30.6 ps before to 32.6 ps after, none
    beyond, for 41 buffers, with setup +0.3 ps and hold +9.5 ps after the

@@ -137,10 +137,13 @@ load_constraints
 estimate_parasitics -placement
 
 # Early gates take buffers to within 25 ps of the mean, half of sign-off's 55.6 ps, so
-# that routing may move a branch by the other half.
-balance_clock_gates BUFx4_ASAP7_75t_L 25 6
-detailed_placement
-estimate_parasitics -placement
+# that routing may move a branch by the other half; CLOCK_BALANCE is set per level in
+# partition.mk.
+if {$::env(CLOCK_BALANCE)} {
+  balance_clock_gates BUFx4_ASAP7_75t_L 25 6
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement

@@ -56,9 +56,9 @@ foreach inst [$block getInsts] {
 # asap7 at size). Setup keeps ECO_SETUP_MARGIN for the touched nets' new wires.
 global_route -start_incremental
 # Clock gates whose registers arrive early take buffers first (clock_balance.tcl), so
-# that hold is repaired on the clock that sign-off will see; ECO_CLOCK_BALANCE=0 keeps
-# the tree as it is.
-if {$::env(ECO_CLOCK_BALANCE)} {
+# that hold is repaired on the clock that sign-off will see; with CLOCK_BALANCE=0
+# (partition.mk, per level) the tree stays as it is.
+if {$::env(CLOCK_BALANCE)} {
   balance_clock_gates BUFx4_ASAP7_75t_L 25 6
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
