@@ -7,9 +7,10 @@
 # port skew 117 ps). A gate whose registers arrive on average more than tolerance_ps
 # ahead of the mean takes buffers, one at a time (the mean of the branch, not its
 # earliest register, so that a wide tree is not pushed late): the first of a gate
-# without a tree after it, as
-# the driver of its flops (an ICGx1 on 17 flops gave 99.5 ps of clock slew at TT against
-# 60 ps), the others ahead of its clock input. Arrivals are the slow corner's.
+# without a tree after it, as the driver of its flops (an ICGx1 on 17 flops gave 99.5 ps
+# of clock slew at TT against 60 ps), the others ahead of its clock input. Arrivals are
+# the slow corner's. The buffer is the tree's smallest, BUFx4 (cts.tcl), about 20 ps a
+# stage at SS; the crossbar's earliest gates took 4 (run R6), so 6 are allowed.
 
 # Registers' clock pins behind each net, through the tree's buffers.
 proc clock_sinks {net} {
