@@ -558,11 +558,14 @@ lce_xbar_route.txt, lce_xbar_eco.txt, lce_xbar_clocks.txt.
    beyond, for 41 buffers, with setup +0.3 ps and hold +9.5 ps after the
    stage's repair. In the ECO stage, on extracted wires: 31 buffers, 36.0 ps
    before to 42.2 ps after. Neither is routed.
-6. **Sign-off of the R5 layout** (27 minutes at ``-j 6`` beside other runs):
-   SIGNOFF FAIL, 17 checks passed. structure now passes with the
-   ``[[allow]]`` entry for ``test_mode`` (the run failed only on its stale
-   pending row, since removed). Open as in R5: routing (1,448 markers, 413
-   shorts), drc (16 M4), lvs (165 shorts), slack, clocks, electrical, ir
-   (0.77%), gatesim, record. Utilisation 31.5%.
+6. **Sign-off of the R5 layout**, run twice at ``-j 6`` (27 and 16
+   minutes beside other runs). The first ended SIGNOFF FAIL with 17 checks
+   passed, failing structure only on its stale pending row: the
+   ``[[allow]]`` entry for ``test_mode`` holds. With the pending rows
+   updated, the second ends SIGNOFF OPEN with 18 checks passed. Open as in
+   R5: routing (1,448 markers, 413 shorts), drc (16 M4), lvs (165 shorts),
+   slack (setup -121.6 ps at SS, hold -7.4 ps at FF), clocks (port skew
+   117 ps, clock slew 99.5 ps at TT), electrical (187 slew misses at SS),
+   ir (0.77%), gatesim, record. Utilisation 31.5%.
 7. **Views.** The timing views of ``build/lce_xbar/6_final.odb`` (R5's
    layout, before the ECO), one corner a session, now on extracted wires.
