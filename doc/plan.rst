@@ -161,10 +161,10 @@ like) gives about twice that, so the planned sizes are corrected here to it.
      - Cell area
    * - ``lce_bank`` (each of 4)
      - 19,000
-     - 44,027
-     - 6,669
+     - 47,468
+     - 6,647
      - 271
-     - 5,972 um2 and 6 SRAMs
+     - 6,312 um2 and 6 SRAMs
    * - ``lce_xbar``
      - 22,000
      - 27,188
@@ -179,16 +179,20 @@ like) gives about twice that, so the planned sizes are corrected here to it.
      - 1,705 um2 and 1 SRAM
    * - All levels
      - about 110,000
-     - 211,973
+     - 225,737
      - 34,461
      - 1,155
      -
 
-The bank dominates. Its 256 accumulator entries of 18 bits each, written by
-two halves, two lose inputs and the broadcast in one cycle and read by four
-256-way selects, take about 4,600 flip-flops, 4,350 write-select cells and
-9,000 read-select cells; synthesis adds about 10,000 buffers for the
-fan-out of the group decodes. Nothing was padded or cut to reach a count.
+The bank dominates. Its 256 accumulator entries of 17 bits each, with a
+taint flip-flop, take about 4,600 flip-flops; each entry adds its own
+update in place (a 16-bit saturating adder per entry), so that only the
+broadcast group's entry is read through a 256-way select. The first RTL
+read each entry through three 256-way selects and wrote it through a
+shared adder: 44,027 cells, but its selects converged in the middle of the
+logic column and the bank's global route overflowed there (run R5). The
+adders cost 3,441 cells and 340 um2 more (run R6). Nothing was padded or
+cut to reach a count.
 
 ``HistDepth`` is 2. Each further step adds two SRAMs and about 3,000 cells per
 bank, which moves the total further from the planned 110,000, so the first

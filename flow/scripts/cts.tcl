@@ -148,14 +148,16 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# No gate cloning: a clone of a clock gate came out of repair with its registers
+# unclocked (7 of gen_bi[0]'s, run R6), and the tree is built by now.
 set_max_fanout 8 [current_design]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_connect

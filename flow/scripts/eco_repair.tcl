@@ -62,7 +62,7 @@ if {$::env(CLOCK_BALANCE)} {
   balance_clock_gates BUFx4_ASAP7_75t_L 25 6
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # New and resized cells are placed beside their old places; a resized cell is unlocked
