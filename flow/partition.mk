@@ -86,7 +86,8 @@ build/$(1)/4_place.png: build/$(1)/4_place.odb flow/scripts/report.tcl $(PARTITI
 	$$(call partition_stage,$(1),flow/scripts/report.tcl,4_report)
 
 $(1)-cts: build/$(1)/5_cts.odb
-build/$(1)/5_cts.odb: build/$(1)/4_place.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(PARTITION_SCRIPTS)
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl \
+		flow/scripts/gate_clones.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/cts.tcl,5_cts)
 
 $(1)-grt: build/$(1)/6_grt.odb

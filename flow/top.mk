@@ -113,7 +113,8 @@ HOLD_MARGIN ?= 10
 
 lce_top-cts: $(TOP_BUILD)/5_cts.odb
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(VIEW_FILES) $(TOP_SDC) $(SESSION) flow/scripts/cts_lce_top.tcl
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(VIEW_FILES) $(TOP_SDC) $(SESSION) flow/scripts/cts_lce_top.tcl \
+    flow/scripts/gate_clones.tcl
 	HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/scripts/cts_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/5_cts.log
 
 # ROUTING

@@ -1,6 +1,7 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clock_balance.tcl
+source flow/scripts/gate_clones.tcl
 
 read_db $build/4_place.odb
 load_constraints
@@ -46,6 +47,7 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+connect_gate_clones
 
 # A gate's drive follows its net's half-perimeter: ICGx1 to 25 um, ICGx2 to 60 um,
 # ICGx4 beyond.
@@ -148,8 +150,8 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# No gate cloning: a clone of a clock gate came out of repair with its registers
-# unclocked (7 of gen_bi[0]'s, run R6), and the tree is built by now.
+# No gate cloning in repair: the tree is built by now, and a cloned clock gate
+# would need its clock connected as the tree builder's clones do (gate_clones.tcl).
 set_max_fanout 8 [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning

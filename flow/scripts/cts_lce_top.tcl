@@ -1,6 +1,7 @@
 source flow/scripts/session_lce_top.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clear_lce_top.tcl
+source flow/scripts/gate_clones.tcl
 
 read_db $::env(TOP_BUILD)/4_place.odb
 read_constraints
@@ -30,6 +31,7 @@ $table disconnect
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+connect_gate_clones
 
 proc ungated { inst } {
   for { set depth 0 } { $depth < 32 } { incr depth } {
