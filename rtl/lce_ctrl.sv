@@ -488,9 +488,19 @@ module lce_ctrl
   );
 
   // ALIGNMENT
-  // The four summaries must arrive with the delayed broadcast.
+  // The four summaries must arrive with the delayed broadcast. Checked from
+  // the first reset on: a power-up state may start with the synchroniser
+  // released and the pipelines full of noise.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < NumBanks; b++) begin : g_align
-    sum_aligned : assert property (@(posedge clk_i) disable iff (!rst_ni)
+    sum_aligned : assert property (@(posedge clk_i) disable iff (!rst_ni || !reset_seen)
       (sum_vld_i[b] == eop_rd) && (!eop_rd || (sum_grp_i[b] == delay_grp[DelayStages-1])));
   end
 
