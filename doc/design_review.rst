@@ -26,7 +26,7 @@ First review
        at the decision; at 2-cycle EOP spacing one EOP's write meets the
        next one's read, so a pass count update is lost.
      - serious
-     - Read on edge 9, write on edge 10, EOPs at least 2 cycles apart (R21).
+     - Read on edge 10, write on edge 11, EOPs at least 2 cycles apart (R21).
      - ``workload`` and ``busy``, EOPs every 2 cycles with every decision
        checked; would fail without the fix.
    * - DR-2

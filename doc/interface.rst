@@ -367,19 +367,23 @@ the stage's register in cycle ``n``.
      - bank
      - accumulator update; summary register
    * - 9
+     - T
+     - top, one register set per bank along the strip
+     - the bank's summary as sent (mismatch, equality, taint); the wire from
+       the bank has this cycle to itself
+   * - 10
      - D
      - top, controller
-     - the four summaries as the banks sent them, with a zero flag per bank;
-       group table read on this edge; the mismatch sum is formed in this
-       cycle
-   * - 10
+     - the four summaries with a zero flag per bank; group table read on
+       this edge; the mismatch sum is formed in this cycle
+   * - 11
      - Q
      - top, controller
      - decision register drives ``seq_*``; table written on this edge;
        mismatch sum held for the log
 
 * R5. Port word to registered compare is 6 cycles for all 32 port-bank pairs.
-  End-of-pass word to decision on ``seq_*`` is 10 cycles when the mark does
+  End-of-pass word to decision on ``seq_*`` is 11 cycles when the mark does
   not wait in the queue (R12). Throughput is 8 words (2,048 cut bits) per
   cycle with no stall.
 
@@ -478,13 +482,13 @@ limit[15:8], count[7:0]}. The controller is its only writer.
   the first ``clk`` edge at which the synchroniser's first stage samples
   ``rst_n`` high as edge 0, a word on the pins is accepted when it is
   captured at edge 259 or later and discarded at edge 258 or earlier.
-* R21. For a broadcast at XO in cycle 3 the entry is read on edge 9 and
-  written on edge 10, the decision edge. Broadcasts are at least two cycles
-  apart, so one broadcast's write never meets another's read. The four
-  summaries are registered on edge 9 as the banks send them, with a zero
-  flag per bank. The saturating sum of their mismatches is formed in cycle
-  9, beside the table read, and goes only to the stored entry and the log;
-  the decision takes the zero flags.
+* R21. For a broadcast at XO in cycle 3 the entry is read on edge 10 and
+  written on edge 11, the decision edge. Broadcasts are at least two cycles
+  apart, so one broadcast's write never meets another's read. Each bank's
+  summary is registered as sent on edge 9 (T), and the four on edge 10 (D),
+  with a zero flag per bank. The saturating sum of their mismatches is
+  formed in cycle 10, beside the table read, and goes only to the stored
+  entry and the log; the decision takes the zero flags.
 * R22. The decision, with ``pc`` the stored count, ``L`` the limit (or the
   pending limit of R26), the mismatch the saturating sum of the four
   summaries, equality the AND and taint the OR of the four summaries, taken in
@@ -508,7 +512,7 @@ limit[15:8], count[7:0]}. The controller is its only writer.
   overwritten: {valid[35], taint[34], cause[33:32], mismatch[31:16],
   count[15:8], group[7:0]}, where cause is 1 for repeat on ``eq2``, 2 for
   repeat on ``eq3`` and 3 for the limit, count is ``pc`` + 1 saturating at 255
-  and taint is the decision's. The entry is written on edge 11, one cycle
+  and taint is the decision's. The entry is written on edge 12, one cycle
   after the decision edge. When both ``eq2`` and ``eq3`` hold, the cause is 1.
 * R25. A limit of 0 is stored as 1. The range is 1 to 255.
 * R26. A ring limit write goes to one pending register (group, limit) and is

@@ -49,11 +49,15 @@ module lce_ctrl
   output logic [15:0]                            seq_data_o
 );
 
-  localparam int DelayStages = 5;       // XO in cycle 3 to the table address in cycle 8
+  localparam int DelayStages = 6;       // XO in cycle 3 to the table address in cycle 9
 
   logic [DelayStages-1:0]              delay_vld_q;
   logic [DelayStages-1:0][GrpBits-1:0] delay_grp;
   logic                                eop_rd;
+
+  logic [NumBanks-1:0][MisBits-1:0]    pipe_mismatch;
+  logic [NumBanks-1:0][HistDepth-2:0]  pipe_eq;
+  logic [NumBanks-1:0]                 pipe_taint;
 
   logic [NumBanks-1:0]                 bank_zero;
   logic [HistDepth-2:0]                eq_all;
@@ -173,19 +177,46 @@ module lce_ctrl
 
   assign eop_rd = delay_vld_q[DelayStages-1];
 
+  // SUMMARY PIPELINE
+  // The banks' summaries cross up to 900 um of strip to the controller, so
+  // each bank's set gets a register of its own in cycle 9 that placement can
+  // put halfway. Gated by the bank's own valid, which arrives with it.
+  for (genvar b = 0; b < NumBanks; b++) begin : g_sum_pipe
+    logic                 pipe_clk;
+    logic [MisBits-1:0]   sum_pipe_mismatch_q;
+    logic [HistDepth-2:0] sum_pipe_eq_q;
+    logic                 sum_pipe_taint_q;
+
+    lce_clock_gate u_pipe_gate (
+      .clk_i     (clk_i),
+      .en_i      (sum_vld_i[b]),
+      .test_en_i (scan_en_i),
+      .clk_o     (pipe_clk)
+    );
+
+    always_ff @(posedge pipe_clk) begin
+      sum_pipe_mismatch_q <= sum_mismatch_i[b];
+      sum_pipe_eq_q       <= sum_eq_i[b];
+      sum_pipe_taint_q    <= sum_taint_i[b];
+    end
+
+    assign pipe_mismatch[b] = sum_pipe_mismatch_q;
+    assign pipe_eq[b]       = sum_pipe_eq_q;
+    assign pipe_taint[b]    = sum_pipe_taint_q;
+  end
+
   // SUMMARY FLAGS
-  // A bank's summary crosses up to 650 um to the controller (Partition budgets,
-  // section 2), so only its zero test is formed before the D edge; the sum
-  // waits for cycle 9.
+  // Only the zero test of each bank is formed before the D edge; the sum
+  // waits for cycle 10.
   always_comb begin
     eq_all = '1;
     for (int b = 0; b < NumBanks; b++) begin
-      eq_all       = eq_all & sum_eq_i[b];
-      bank_zero[b] = (sum_mismatch_i[b] == '0);
+      eq_all       = eq_all & pipe_eq[b];
+      bank_zero[b] = (pipe_mismatch[b] == '0);
     end
   end
 
-  assign taint_any = |sum_taint_i;
+  assign taint_any = |pipe_taint;
 
   // D STAGE
   always_ff @(posedge clk_i) begin
@@ -205,14 +236,14 @@ module lce_ctrl
 
   always_ff @(posedge d_clk) begin
     d_grp_q      <= delay_grp[DelayStages-1];
-    d_mismatch_q <= sum_mismatch_i;
+    d_mismatch_q <= pipe_mismatch;
     d_zero_q     <= bank_zero;
     d_eq_q       <= eq_all;
     d_taint_q    <= taint_any;
   end
 
   // SUMMARY MERGE
-  // In cycle 9, beside the table read. The sum goes only to the new entry and
+  // In cycle 10, beside the table read. The sum goes only to the new entry and
   // the log; the decision takes the zero test of each bank.
   always_comb begin
     mismatch_total = '0;
@@ -269,7 +300,7 @@ module lce_ctrl
   end
 
   // Log fields. The mismatch sum is taken here so that it loads only the table
-  // and this register in cycle 9, not the sixteen log entries.
+  // and this register in cycle 10, not the sixteen log entries.
   always_ff @(posedge q_clk) begin
     q_taint_q    <= decide_taint;
     q_eq3_q      <= cause_eq3;
@@ -281,7 +312,7 @@ module lce_ctrl
   assign seq_data_o = seq_data_q;
 
   // OSCILLATION LOG
-  // Written on edge 11 from the Q stage.
+  // Written on edge 12 from the Q stage.
   assign log_wr = seq_vld_q & seq_data_q[7];
 
   lce_ctrl_log u_log (
@@ -488,9 +519,9 @@ module lce_ctrl
   );
 
   // ALIGNMENT
-  // The four summaries must arrive with the delayed broadcast. Checked from
-  // the first reset on: a power-up state may start with the synchroniser
-  // released and the pipelines full of noise.
+  // The four summaries must leave the banks with the broadcast delayed to
+  // cycle 8. Checked from the first reset on: a power-up state may start
+  // with the synchroniser released and the pipelines full of noise.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk_i) begin
@@ -501,7 +532,8 @@ module lce_ctrl
 
   for (genvar b = 0; b < NumBanks; b++) begin : g_align
     sum_aligned : assert property (@(posedge clk_i) disable iff (!rst_ni || !reset_seen)
-      (sum_vld_i[b] == eop_rd) && (!eop_rd || (sum_grp_i[b] == delay_grp[DelayStages-1])));
+      (sum_vld_i[b] == delay_vld_q[DelayStages-2]) &&
+      (!sum_vld_i[b] || (sum_grp_i[b] == delay_grp[DelayStages-2])));
   end
 
 endmodule

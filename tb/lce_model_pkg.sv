@@ -14,7 +14,7 @@ package lce_model_pkg;
 
   // Pins to XO and XO to the decision on seq_*.
   localparam int PinsToXo     = 3;
-  localparam int XoToDecision = 7;
+  localparam int XoToDecision = 8;
 
   // An overflow this many cycles after a broadcast may or may not reach its
   // decision; broadcasts after the overflow are tainted.

@@ -704,6 +704,8 @@ module lce_tb;
   endtask
 
   // TESTS
+  localparam int DecisionLatency = 11;        // end-of-pass word to seq_*, R5
+
   // WORKLOAD
   localparam int WorkloadCycles = 2400;
 
@@ -737,7 +739,8 @@ module lce_tb;
     if (bits < NumSlots * WordBits) fail("R5", $sformatf("%0d cut bits per cycle, expected %0d", bits, NumSlots * WordBits));
     if (model.decisions_by_code[DecCommit] == 0 || model.decisions_by_code[DecReissue] == 0 || model.decisions_by_code[DecRepeat] == 0)
       fail("R22", "workload did not reach commit, reissue and repeat");
-    if (worst_latency != 10) fail("R5", $sformatf("worst decision latency %0d, expected 10", worst_latency));
+    if (worst_latency != DecisionLatency)
+      fail("R5", $sformatf("worst decision latency %0d, expected %0d", worst_latency, DecisionLatency));
 
     read_status("R30", 0, value);
     read_log((model.log_next + LogDepth - 1) % LogDepth, "R24", 0, value);
@@ -930,7 +933,7 @@ module lce_tb;
     prior[0] = decision_count[spacing_group(0)];
     put(c, 2, spacing_word(0, 1, 1'b1));
     put(c, 5, spacing_word(0, 4, 1'b1));
-    expect_at(spacing_group(0), prior[0], c + 10, "R11", "marks of one group in one cycle");
+    expect_at(spacing_group(0), prior[0], c + DecisionLatency, "R11", "marks of one group in one cycle");
     wait_cycles(8);
     read_status("R11", 0, value);
     if (value[2] !== 1'b0) fail("R11", "spacing flag set by marks of one group in one cycle");
@@ -941,9 +944,9 @@ module lce_tb;
       prior[n] = decision_count[spacing_group(n)];
       put(c + n - 1, n, spacing_word(n, n, 1'b1));
     end
-    expect_at(spacing_group(1), prior[1], c + 10, "R11", "first of three consecutive marks");
-    expect_at(spacing_group(2), prior[2], c + 12, "R12", "second of three consecutive marks");
-    expect_at(spacing_group(3), prior[3], c + 14, "R12", "third of three consecutive marks");
+    expect_at(spacing_group(1), prior[1], c + DecisionLatency, "R11", "first of three consecutive marks");
+    expect_at(spacing_group(2), prior[2], c + DecisionLatency + 2, "R12", "second of three consecutive marks");
+    expect_at(spacing_group(3), prior[3], c + DecisionLatency + 4, "R12", "third of three consecutive marks");
     wait_cycles(4);
     read_status("R12", 0, value);
     if (value[2] !== 1'b1) fail("R12", "spacing flag not set");
@@ -953,7 +956,7 @@ module lce_tb;
     prior[4] = decision_count[spacing_group(4)];
     put(c, 0, spacing_word(4, 6, 1'b1));
     put(c + 1, 7, spacing_word(4, 6, 1'b1));
-    wait_until(c + 16);
+    wait_until(c + DecisionLatency + 6);
     if (decision_count[spacing_group(4)] != prior[4] + 2) fail("R12", "two marks of one group in consecutive cycles");
     if (decision_history[spacing_group(4)].size() >= 2 && decision_history[spacing_group(4)][$] == DecReissue &&
         decision_pass[spacing_group(4)] < 2)
@@ -966,7 +969,7 @@ module lce_tb;
       put(c, n - 8, spacing_word(n, n - 8, 1'b1));
     end
     for (int n = 8; n < 16; n++)
-      expect_at(spacing_group(n), prior[n], c + 11 + 2 * (n - 8), "R12", $sformatf("mark of port %0d", n - 8));
+      expect_at(spacing_group(n), prior[n], c + DecisionLatency + 1 + 2 * (n - 8), "R12", $sformatf("mark of port %0d", n - 8));
     wait_cycles(4);
 
     // a mark of a queued group merges into its entry
@@ -1144,10 +1147,11 @@ module lce_tb;
       int   kind;
       logic [7:0] frame [$];
 
-      // the limit symbol is captured 3.5 ring periods after this falling edge
+      // the limit symbol is captured 3.5 ring periods after this falling edge;
+      // offset d counts from the edge that reads the mark's table entry
       @(ring_done);
       capture = $realtime + 3.5 * RingPeriodNs;
-      pins = cycle_at(capture) + d - 8;
+      pins = cycle_at(capture) + d - (DecisionLatency - 2);
       pass_g.seed++;
       put_pass(pins, pass_g, d & 7);
       model.limit_write_sent(GroupRace, next_limit);
@@ -1359,9 +1363,10 @@ module lce_tb;
     read_entry(GroupK, ExpBusy, "R27", value);
     wait_until(edge0 + ReadyEdge + 40);
     if (decision_count[GroupLate] != prior_a) fail("R20", "a word captured at edge 258 was taken");
-    if (decision_count[GroupFirst] != prior_b + 1 || decision_cycle[GroupFirst] != edge0 + ReadyEdge + 10)
+    if (decision_count[GroupFirst] != prior_b + 1 || decision_cycle[GroupFirst] != edge0 + ReadyEdge + DecisionLatency)
       fail("R20", $sformatf("edge 259 word: %0d decisions, last in cycle %0d, expected one in cycle %0d",
-                            decision_count[GroupFirst] - prior_b, decision_cycle[GroupFirst], edge0 + ReadyEdge + 10));
+                            decision_count[GroupFirst] - prior_b, decision_cycle[GroupFirst],
+                            edge0 + ReadyEdge + DecisionLatency));
 
     // the table after the sweep
     check_limit(GroupK, DefaultLimit, "R20");
