@@ -226,6 +226,17 @@ The broadcast leaves the crossbar on the 400 um budget, for the controller,
 and enters the banks on the 300 um one; the crossbar's 408 ps and 198 ps of
 wire reach a bank by 606 ps, inside its 640 ps.
 
+The strip grew to 939.7 um with the wider partitions, so the west end is up
+to about 850 um from ``u_bank3``'s logic column, more than the 650 um link.
+The top takes the two longest of these links in two cycles instead of
+widening the budget: each bank's ``sum_*`` and each partition's ``rst_n`` pass
+through a register of their own in the top, which placement puts partway
+along the strip (Interface and function, section 4, stage T, and section 1).
+Each half is then at most about 450 um, inside the 650 um allowance, so the
+partitions' port delays stay as derived above. The readback fields start at
+registers beside their bank. The readback answers (``rb_ack``, ``rb_busy``,
+``rb_data``) still cross the whole strip in one cycle.
+
 In scan shift (10 ns) the chain ends connect to the top's pins, whose budget
 is 4,000 ps: ``scan_in`` and ``scan_out`` get 4,000 ps plus T, 4,430 ps at the
 bank and 4,265 ps at the crossbar. The other ports keep their delays, which

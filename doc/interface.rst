@@ -35,13 +35,15 @@ reference model. Sizes come from the package ``lce_pkg`` and are quoted for
 ``rst_n`` is active low and asynchronous to both clocks. It is synchronised
 into each clock domain by two flip-flops, and every flip-flop behind it uses a
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
-The partitions receive the synchronised core reset on their own ``rst_n``
-port and register it once more before use.
+The synchronised core reset reaches each partition's ``rst_n`` port through a
+register of its own in the top (the reset pipeline), and each partition
+registers it once more before use. The banks and the crossbar therefore
+leave reset in the same cycle, two ``clk`` cycles after the controller.
 
 * R1. ``rst_n`` must stay low for at least 4 ``ring_clk`` periods (40 ns in
   functional mode) with both clocks running. This covers the two-flop
-  synchroniser of the slower domain, the partitions' extra reset stage and one
-  cycle of margin.
+  synchroniser of the slower domain, the reset pipeline and the partitions'
+  own reset register, and one cycle of margin.
 * R2. Reset empties every pipeline, invalidates every accumulator entry,
   returns every copy index to 0, clears the oscillation log, the status flags,
   the pending limit write and the ring's answer register, and puts the ring

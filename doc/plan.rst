@@ -67,7 +67,9 @@ the synchronisers themselves are listed as crossings in the sign-off
 configuration.
 
 ``rst_n`` is sampled by a two-flop synchroniser in each domain. The core
-reset is registered once more inside each partition. No flip-flop has an
+reset reaches each partition through a pipeline register of its own in the
+top, which placement puts partway along the strip, and is registered once
+more inside each partition. No flip-flop has an
 asynchronous reset, because no ASAP7 scan flip-flop has one.
 
 3. Test and power intent

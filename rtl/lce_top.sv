@@ -67,6 +67,7 @@ module lce_top
 
   logic                                rst_core_n;
   logic                                rst_ring_n;
+  logic [NumBanks:0]                   rst_part_n;     // bank b at [b], the crossbar at [NumBanks]
   logic                                ready;
 
   logic [NumPorts-1:0]                 pin_vld;
@@ -134,6 +135,21 @@ module lce_top
     .rst_no (rst_ring_n)
   );
 
+  // RESET PIPELINE
+  // The core reset crosses the strip from the west end in two cycles. Each
+  // partition has a register of its own, which placement can put halfway; the
+  // synthesis script keeps the copies from being merged. All have the same
+  // depth, so the banks and the crossbar leave reset in the same cycle.
+  for (genvar i = 0; i <= NumBanks; i++) begin : g_rst_pipe
+    logic rst_pipe_q;
+
+    always_ff @(posedge clk) begin
+      rst_pipe_q <= rst_core_n;
+    end
+
+    assign rst_part_n[i] = rst_pipe_q;
+  end
+
   // P STAGE
   assign pin_vld  = {south3_vld, south2_vld, south1_vld, south0_vld,
                      north3_vld, north2_vld, north1_vld, north0_vld};
@@ -167,7 +183,7 @@ module lce_top
   // CROSSBAR
   lce_xbar u_xbar (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_part_n[NumBanks]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[15:8]),
@@ -203,7 +219,7 @@ module lce_top
   // Bank b takes slots 2b and 2b + 1 as its halves 0 and 1.
   lce_bank u_bank0 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_part_n[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[23:16]),
@@ -233,7 +249,7 @@ module lce_top
 
   lce_bank u_bank1 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_part_n[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[31:24]),
@@ -263,7 +279,7 @@ module lce_top
 
   lce_bank u_bank2 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_part_n[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[39:32]),
@@ -293,7 +309,7 @@ module lce_top
 
   lce_bank u_bank3 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_part_n[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[47:40]),
@@ -320,6 +336,7 @@ module lce_top
     .rb_busy       (rb_busy[3]),
     .rb_data       (rb_data[3])
   );
+
   // CONTROLLER
   lce_ctrl u_ctrl (
     .clk_i          (clk),

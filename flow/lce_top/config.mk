@@ -9,7 +9,7 @@ export SYNTH_HDL_FRONTEND     = slang
 export VERILOG_FILES          = rtl/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SYNTH_BLACKBOXES       = lce_bank lce_xbar
 export SDC_FILE               = flow/constraints/lce_top.sdc
-export SYNTH_CANONICALIZE_TCL = flow/scripts/blackboxes_lce_top.tcl
+export SYNTH_CANONICALIZE_TCL = flow/scripts/canonicalize_lce_top.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 export ASAP7_USE_VT    = LVT RVT SLVT

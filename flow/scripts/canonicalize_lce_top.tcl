@@ -6,3 +6,7 @@ foreach partition $::env(SYNTH_BLACKBOXES) {
     setparam -unset $name t:$partition
   }
 }
+
+# The reset pipeline has one register per partition, all with the same input,
+# and opt_merge would fold them into one that cannot sit halfway to each.
+setattr -set keep 1 */c:*rst_pipe_q
