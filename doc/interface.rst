@@ -338,7 +338,8 @@ the stage's register in cycle ``n``.
    * - 1
      - P
      - top, under the pins
-     - port word, ``_vld`` and ``ready``; clock gated on ``_vld``
+     - port word, ``_vld`` and a copy of ``ready`` per port, equal to the
+       controller's in every cycle; clock gated on ``_vld``
    * - 2
      - XI
      - ``lce_xbar`` input
@@ -530,8 +531,9 @@ limit[15:8], count[7:0]}. The controller is its only writer.
   pending.
 
 Each bank's ``rb_copy``, ``rb_half``, ``rb_line`` and ``rb_word`` come from
-a register of its own in the controller, loaded from the command on the edge
-that raises that bank's ``rb_req``. The fields are held while ``rb_req`` is
+a register of its own in the controller, loaded on the edge that raises that
+bank's ``rb_req`` from the bank's own copy of the command argument, which is
+taken with the command. The fields are held while ``rb_req`` is
 high (section 3) and keep their value until the next readback of that bank.
 
 6. Control ring

@@ -44,7 +44,7 @@ module lce_ctrl
   output logic [39:0]                            answer_value_o,
 
   // ports
-  output logic                                   ready_o,
+  output logic                                   ready_d_o,        // next value of ready
   output logic                                   seq_vld_o,
   output logic [15:0]                            seq_data_o
 );
@@ -377,7 +377,9 @@ module lce_ctrl
     end
   end
 
-  assign ready_o = ready_q;
+  // The ports keep copies of ready beside them, loaded from its next value, so
+  // that the wire across the strip has a cycle of its own.
+  assign ready_d_o = rst_ni & (ready_q | sweep_last);
 
   // PENDING LIMIT
   assign pending_load  = limit_wr & ~pending_vld_q;

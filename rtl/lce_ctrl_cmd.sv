@@ -58,6 +58,7 @@ module lce_ctrl_cmd
   logic                       op_status;
   logic                       op_readback;
   logic [1:0]                 rb_bank;
+  logic                       rb_first;
   logic [NumBanks-1:0]        rb_load;
   logic [NumBanks-1:0]        rb_req_q;
   logic                       rb_done;
@@ -131,16 +132,33 @@ module lce_ctrl_cmd
 
   // READBACK REGISTERS
   // Each bank's fields are loaded with its request, so the long wire starts at
-  // a flip-flop that can sit beside the bank. The fields hold until the bank's
-  // next readback.
+  // a flip-flop that can sit beside the bank. They come from a copy of the
+  // argument of the bank's own, taken with arg_q, which also selects the bank,
+  // so that arg_q drives only the controller's own decode and log read. The
+  // fields hold until the bank's next readback.
+  assign rb_first = first_q & op_readback;
+
   for (genvar b = 0; b < NumBanks; b++) begin : g_readback
+    logic                rb_arg_clk;
+    logic [13:0]         rb_arg_q;          // {bank, copy, half, word, line}
     logic                rb_clk;
     logic [1:0]          copy_q;
     logic                half_q;
     logic [LineBits-1:0] line_q;
     logic [2:0]          word_q;
 
-    assign rb_load[b] = first_q & op_readback & (rb_bank == 2'(b));
+    lce_clock_gate u_rb_arg_gate (
+      .clk_i     (clk_i),
+      .en_i      (start),
+      .test_en_i (scan_en_i),
+      .clk_o     (rb_arg_clk)
+    );
+
+    always_ff @(posedge rb_arg_clk) begin
+      rb_arg_q <= {arg_i[15:8], arg_i[LineBits-1:0]};
+    end
+
+    assign rb_load[b] = rb_first & (rb_arg_q[13:12] == 2'(b));
 
     lce_clock_gate u_rb_gate (
       .clk_i     (clk_i),
@@ -150,10 +168,10 @@ module lce_ctrl_cmd
     );
 
     always_ff @(posedge rb_clk) begin
-      copy_q <= arg_q[13:12];
-      half_q <= arg_q[11];
-      word_q <= arg_q[10:8];
-      line_q <= arg_q[LineBits-1:0];
+      copy_q <= rb_arg_q[11:10];
+      half_q <= rb_arg_q[9];
+      word_q <= rb_arg_q[8:6];
+      line_q <= rb_arg_q[LineBits-1:0];
     end
 
     assign rb_copy_o[b] = copy_q;

@@ -4,7 +4,7 @@ module lce_port_reg
 (
   input  logic                clk_i,
   input  logic                scan_en_i,
-  input  logic                ready_i,
+  input  logic                ready_d_i,    // the controller's next ready
   input  logic                vld_i,
   input  logic                eop_i,
   input  logic [WordBits-1:0] data_i,
@@ -17,6 +17,7 @@ module lce_port_reg
   output logic [RowBits-1:0]  row_o
 );
 
+  logic                ready_q;
   logic                vld_q;
   logic                eop_q;
   logic                word_clk;
@@ -24,11 +25,19 @@ module lce_port_reg
   logic [GrpBits-1:0]  grp_q;
   logic [RowBits-1:0]  row_q;
 
+  // READY
+  // A copy of the controller's ready, equal to it in every cycle. The controller
+  // sits at the west end, up to 900 um away, so the copy takes the wire in a
+  // cycle of its own; the synthesis script keeps the copies from being merged.
+  always_ff @(posedge clk_i) begin
+    ready_q <= ready_d_i;
+  end
+
   // VALID AND MARK
   // ready is low through reset, so these empty without a reset of their own.
   always_ff @(posedge clk_i) begin
-    vld_q <= vld_i & ready_i;
-    eop_q <= eop_i & vld_i & ready_i;
+    vld_q <= vld_i & ready_q;
+    eop_q <= eop_i & vld_i & ready_q;
   end
 
   // WORD

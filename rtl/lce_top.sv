@@ -68,7 +68,7 @@ module lce_top
   logic                                rst_core_n;
   logic                                rst_ring_n;
   logic [NumBanks:0]                   rst_part_n;     // bank b at [b], the crossbar at [NumBanks]
-  logic                                ready;
+  logic                                ready_d;
 
   logic [NumPorts-1:0]                 pin_vld;
   logic [NumPorts-1:0]                 pin_eop;
@@ -166,7 +166,7 @@ module lce_top
     lce_port_reg u_port_reg (
       .clk_i     (clk),
       .scan_en_i (scan_en),
-      .ready_i   (ready),
+      .ready_d_i (ready_d),
       .vld_i     (pin_vld[p]),
       .eop_i     (pin_eop[p]),
       .data_i    (pin_data[p]),
@@ -371,7 +371,7 @@ module lce_top
     .ack_o          (core_ack),
     .answer_busy_o  (answer_busy),
     .answer_value_o (answer_value),
-    .ready_o        (ready),
+    .ready_d_o      (ready_d),
     .seq_vld_o      (seq_vld),
     .seq_data_o     (seq_data)
   );

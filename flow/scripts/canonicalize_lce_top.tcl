@@ -7,6 +7,7 @@ foreach partition $::env(SYNTH_BLACKBOXES) {
   }
 }
 
-# The reset pipeline has one register per partition, all with the same input,
-# and opt_merge would fold them into one that cannot sit halfway to each.
-setattr -set keep 1 */c:*rst_pipe_q
+# The reset pipeline has one register per partition, and ready one copy beside
+# each port and one in the controller, each set with the same input; opt_merge
+# would fold each set into one register that cannot sit near all its loads.
+setattr -set keep 1 */c:*rst_pipe_q */c:*ready_q %u
