@@ -60,6 +60,51 @@ set last [[$block findInst u_bank3] getBBox]
 region ring_out [list [$last xMax] [$core yMin] [$core xMax] [$core yMax]] \
   [lmap cell [get_cells u_ring_node.ring_out_o*] { sta::sta_to_db_inst $cell }]
 
+# CONTROLLER REGION
+# Global placement is not timing-driven, and it leaves the controller where its
+# wires balance, 200 to 300 um east of the group table and the sequencer pins
+# that it drives in the same cycle (runs T6 and T8). After the repair, the
+# incremental placement holds the controller's registers and the core reset
+# synchroniser at the west end, between the bands so as not to meet the port
+# regions (run T9). The per-bank summary pipeline and readback registers are
+# left out, to land along the strip between the controller and their bank.
+# With the region in the first placement too, Nesterov diverged (GPL-0305);
+# with the registers' input logic in it as well, setup fell to -4.4 ns
+# (run T10).
+proc controller_region { } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set first [[$block findInst u_bank0] getBBox]
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [string first u_ctrl. $name] == 0 || [string first u_core_reset_sync. $name] == 0 } {
+      if { [string first .g_sum_pipe $name] < 0 && [string first .g_readback $name] < 0 } {
+        lappend members $inst
+      }
+    }
+  }
+  region controller [list [$core xMin] [$first yMin] [$first xMin] [$first yMax]] $members
+}
+
+# The legaliser spends minutes on the inclusive regions where it needs one
+# second without them, so the regions guide global placement only; the
+# legaliser then moves each cell by 0.3 um on average.
+proc drop_regions { } {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 # GLOBAL PLACEMENT
 # Not timing-driven: with the routability mode too, Nesterov diverged
 # (GPL-0305); alone it diverged and reverted to a snapshot, and the repaired
@@ -67,17 +112,7 @@ region ring_out [list [$last xMax] [$core yMin] [$core xMax] [$core yMax]] \
 # below are ordered on this placement.
 global_placement -density $density -pad_left 1 -pad_right 1
 
-# The legaliser spends minutes on the inclusive regions where it needs one
-# second without them, so the regions guide global placement only; the
-# legaliser then moves each cell by 0.3 um on average.
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-    }
-  }
-  odb::dbRegion_destroy $region
-}
+drop_regions
 
 # SCAN CHAINS
 # The top's own chains run from scan_in[k] to scan_out[k], k 0 to 6 on clk and
@@ -187,7 +222,9 @@ estimate_parasitics -placement
 # bands and channels first.
 repair_design
 release_partitions
+controller_region
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
+drop_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
