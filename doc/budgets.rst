@@ -230,12 +230,15 @@ The strip grew to 939.7 um with the wider partitions, so the west end is up
 to about 850 um from ``u_bank3``'s logic column, more than the 650 um link.
 The top takes the two longest of these links in two cycles instead of
 widening the budget: each bank's ``sum_*`` and each partition's ``rst_n`` pass
-through a register of their own in the top, which placement puts partway
-along the strip (Interface and function, section 4, stage T, and section 1).
-Each half is then at most about 450 um, inside the 650 um allowance, so the
-partitions' port delays stay as derived above. The readback fields start at
-registers beside their bank. The readback answers (``rb_ack``, ``rb_busy``,
-``rb_data``) still cross the whole strip in one cycle.
+through a register of their own in the top, which placement puts along the
+strip (Interface and function, section 4, stage T, and section 1). A
+partition's port then sees only the wire between it and that register, and
+the other half is a path of the top alone, register to register, with the
+whole cycle. In run T9 the longest port half is ``u_bank3``'s summary to its
+register, about 550 um, inside the 650 um allowance, so the partitions' port
+delays stay as derived above. The readback fields start at registers beside
+their bank. The readback answers (``rb_ack``, ``rb_busy``, ``rb_data``) still
+cross the whole strip in one cycle.
 
 In scan shift (10 ns) the chain ends connect to the top's pins, whose budget
 is 4,000 ps: ``scan_in`` and ``scan_out`` get 4,000 ps plus T, 4,430 ps at the

@@ -121,6 +121,17 @@ databases.
      - not routed
      - 939.7 x 269.5 um
      - `Top with the wider partitions (T3 to T5)`_
+   * - T6 to T10
+     - ``lce_top``
+     - placement
+     - -380.4 placed (T9, kept); T6 -844.1, T7 -2,080.0, T8 -1,255.1,
+       T10 -4,398.6
+     - -26,706 (T9)
+     - +6.0 (T9)
+     - not routed
+     - not run
+     - 939.7 x 269.5 um
+     - `Pipelined controller links (T6 to T10)`_
 
 Bank and crossbar placement
 ---------------------------
@@ -471,3 +482,109 @@ setup 239 ps worse than OpenROAD's own extractor did (+117.8 ps).
 The top's detailed route (T5, 6 threads, 5 iterations allowed) left 7,201
 violations after its first iteration and was still running when the
 session's work was landed, so the top has no routed database.
+
+Pipelined controller links (T6 to T10)
+--------------------------------------
+
+``make lce_top-place THREADS=4 PARTITION_STAGE=4_place``, with the placed
+partition views of T4 (``-o`` on the view files, so the partitions were not
+rebuilt). T8 to T10 ran on the RTL of ``25445a9``; T6 and T7 on the same RTL
+before its ready copies and local bank select. T8 and the timing-driven
+trial below ran the stage's script by hand, on the same scan database, in a
+scratch folder.
+
+The RTL now takes T4's three long links in two cycles. Each bank's summary
+is registered as sent in a set of its own (stage T, cycle 9), so the D stage
+moves to cycle 10 and the decision to cycle 11, the bound of the stage plan.
+Each partition's ``rst_n`` comes from a reset pipeline register of its own,
+the same depth for all. Each bank's readback fields come from a copy of the
+command argument of their own, so ``arg_q`` drives only the controller, and
+each port register keeps a copy of ``ready``. The bench passes 11 of 11 runs
+with a decision latency of 11 cycles, and the latency report still gives 6
+cycles for all 32 port-bank pairs.
+
+None of T4's three paths is left in any of these runs. What misses now is
+the controller itself. Global placement is not timing-driven, and it leaves
+the controller where its wires balance: in T6 and T8 its registers sat 200 to
+500 um east of the group table and the ``seq_*`` pins at the west end, which
+they drive in the same cycle (``u_ctrl.d_taint_q`` at x = 250 um in T6, the
+table at x = 1 to 10 um). The per-bank pipeline registers did their part:
+in T8 no path from a bank summary, the reset, ``ready`` or the readback
+select misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Worst path
+   * - T6
+     - stage T, reset pipeline, readback copy
+     - -844.1
+     - -39,639
+     - +3.2
+     - ``u_ctrl.d_taint_q`` to the table's ``wd_in``, 250 um
+   * - T7
+     - T6 with the controller's registers held in the west end
+       (35.2 x 267.3 um) in the first placement
+     - -2,080.0
+     - -68,549
+     - +4.9
+     - ``u_xbar/coll_vld`` to ``u_ctrl.u_status.first_slot_q``, an
+       unbuffered 109 fF net
+   * - T8
+     - ready copies and local bank select, flow unchanged
+     - -1,255.1
+     - -16,447
+     - -6.6
+     - ``u_ctrl.d_grp_q`` to the table's ``wd_in``
+   * - T9
+     - T8 with the controller's registers held in the west end between
+       the bands (35.2 x 206.8 um) in the incremental placement after
+       repair only
+     - -380.4
+     - -26,706
+     - +6.0
+     - ``u_ctrl.seq_data_o`` to ``seq_data``
+   * - T10
+     - T9 with the registers' input logic in the region too (3,807
+       cells)
+     - -4,398.6
+     - -84,964
+     - +5.9
+     - ``u_bank3/rb_ack`` to ``u_ctrl.u_cmd.run_q``, an unbuffered wire
+
+Two more placements gave no usable result: the region of T9 in the first
+placement too stopped in Nesterov (GPL-0305), and timing-driven global
+placement on the netlist of T6 reached -19,431 ps. T9's region is kept, and
+a second run of it gave the same figures to the hundredth of a ps
+(runs/reports/lce_top_place_t9.txt). In T9 the summary pipeline registers
+sit at x = 215 to 295 um and the reset pipeline registers at 210 to 711 um,
+with the core reset synchroniser at 32 um. T9's worst endpoints, by start
+and end:
+
+.. code-block:: text
+
+   -380.4 ps   9  u_ctrl.seq_data_o[*] -> seq_data[*]
+   -316.0 ps  26  u_ctrl.u_cmd.arg_q[*] -> u_ctrl.u_cmd.answer_value_o[*]
+   -310.2 ps  11  u_ctrl.d_mismatch_q[*] -> u_ctrl.u_table.u_macro/wd_in[*]
+   -250.2 ps   3  u_ctrl.sweep_addr_q[*] -> g_port[*].u_port_reg.ready_q
+   -218.4 ps  10  u_ctrl.pending_grp_q[*] -> u_ctrl.u_table.u_macro/wd_in[*]
+   -211.2 ps   8  u_xbar/coll_vld -> u_ctrl.u_status.first_grp_q[*]
+   -203.9 ps   1  u_ctrl.u_cmd.rb_req_o[*] -> u_bank2/rb_req
+
+Most of these run inside the controller. Its registers keep to the region,
+but the logic between them stays where the first placement left it, so a
+path such as ``entry_rd_q`` back to itself goes out to x = 226 um and back
+(-157.8 ps). The controller's region is a column 35 um wide; the sequencer
+pins and the table sit at its edge. Two paths are the RTL's own and have a
+fix that keeps every cycle count. The ready copies load from the sweep's
+8-bit compare, which can come from a register one cycle earlier. The
+readback request registers sit in the controller and drive the banks across
+the strip, and they can move into each bank's readback set. Neither is
+made: the controller's placement dominates, and it needs a placement that
+keeps the controller together, or timing-driven placement that converges,
+before the RTL's last paths can be read.
