@@ -39,9 +39,9 @@ this document gives the structure, the floorplan, the clocking and the sizes.
 Both the port-to-compare latency (6 cycles) and the decision latency (11
 cycles, the bound) are set by the register count of the pipeline table in
 Interface and function, section 4, and not by the floorplan. The decision
-took its spare cycle for a register stage on the bank summaries halfway
-along the strip (stage T), since the 940 um strip left the far banks' summaries
-no time for the controller's logic in the same cycle. Every one of the
+took its spare cycle for a register stage on the bank summaries along the
+strip (stage T), since the 940 um strip left the far banks' summaries no
+time for the controller's logic in the same cycle. Every one of the
 32 port-bank pairs passes through the same registers (P, XI, XO, BI, S, C),
 so the compare latency is equal for all of them by construction, and the
 latency bench measures it for each pair.
