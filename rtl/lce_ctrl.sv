@@ -97,7 +97,7 @@ module lce_ctrl
   logic [35:0]                         log_entry;
 
   logic                                sweep_on_q;
-  logic                                sweep_last;
+  logic                                sweep_last_q;
   logic                                sweep_clk;
   logic [7:0]                          sweep_addr_q;
   logic                                ready_q;
@@ -350,15 +350,17 @@ module lce_ctrl
   // The sweep starts one cycle after the reset ends and writes entries 0 to 255
   // on edges 3 to 258, counted from the first edge that samples rst_n high.
   // ready rises on edge 258, so a word captured on edge 259 is the first taken.
-  assign sweep_last = sweep_on_q & (sweep_addr_q == 8'(SweepCycles - 1));
-
+  // The last write is flagged a cycle ahead, so that ready's next value, which
+  // crosses the strip to the ports' copies, starts at registers.
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      sweep_on_q <= 1'b0;
-      ready_q    <= 1'b0;
+      sweep_on_q   <= 1'b0;
+      sweep_last_q <= 1'b0;
+      ready_q      <= 1'b0;
     end else begin
-      sweep_on_q <= ~ready_q & ~sweep_last;
-      ready_q    <= ready_q | sweep_last;
+      sweep_on_q   <= ~ready_q & ~sweep_last_q;
+      sweep_last_q <= sweep_on_q & (sweep_addr_q == 8'(SweepCycles - 2));
+      ready_q      <= ready_q | sweep_last_q;
     end
   end
 
@@ -379,7 +381,7 @@ module lce_ctrl
 
   // The ports keep copies of ready beside them, loaded from its next value, so
   // that the wire across the strip has a cycle of its own.
-  assign ready_d_o = rst_ni & (ready_q | sweep_last);
+  assign ready_d_o = rst_ni & (ready_q | sweep_last_q);
 
   // PENDING LIMIT
   assign pending_load  = limit_wr & ~pending_vld_q;

@@ -47,7 +47,6 @@ module lce_ctrl_cmd
   logic                       req_sync;
   logic                       start;
   logic                       run_q;
-  logic                       first_q;
   logic                       ack_q;
   logic                       cmd_clk;
   ring_op_e                   op_q;
@@ -58,9 +57,8 @@ module lce_ctrl_cmd
   logic                       op_status;
   logic                       op_readback;
   logic [1:0]                 rb_bank;
-  logic                       rb_first;
   logic [NumBanks-1:0]        rb_load;
-  logic [NumBanks-1:0]        rb_req_q;
+  logic [NumBanks-1:0]        rb_req;
   logic                       rb_done;
   logic                       finish;
   logic                       busy;
@@ -109,15 +107,11 @@ module lce_ctrl_cmd
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      run_q    <= 1'b0;
-      first_q  <= 1'b0;
-      ack_q    <= 1'b0;
-      rb_req_q <= '0;
+      run_q <= 1'b0;
+      ack_q <= 1'b0;
     end else begin
-      run_q    <= start | (run_q & ~finish);
-      first_q  <= start;
-      ack_q    <= finish | (ack_q & req_sync);
-      rb_req_q <= rb_load;
+      run_q <= start | (run_q & ~finish);
+      ack_q <= finish | (ack_q & req_sync);
     end
   end
 
@@ -131,17 +125,19 @@ module lce_ctrl_cmd
   assign status_clear_o = run_q & op_status;
 
   // READBACK REGISTERS
-  // Each bank's fields are loaded with its request, so the long wire starts at
-  // a flip-flop that can sit beside the bank. They come from a copy of the
-  // argument of the bank's own, taken with arg_q, which also selects the bank,
-  // so that arg_q drives only the controller's own decode and log read. The
-  // fields hold until the bank's next readback.
-  assign rb_first = first_q & op_readback;
-
+  // Each bank's request and fields start at flip-flops that can sit beside the
+  // bank. They come from the bank's own copies of the op and argument, taken
+  // with op_q and arg_q, and of the start, and the request is decoded from
+  // them there, so that op_q and arg_q drive only the controller's own logic.
+  // The synthesis script keeps the start copies apart. The fields hold until
+  // the bank's next readback.
   for (genvar b = 0; b < NumBanks; b++) begin : g_readback
     logic                rb_arg_clk;
+    ring_op_e            rb_op_q;
     logic [13:0]         rb_arg_q;          // {bank, copy, half, word, line}
+    logic                rb_start_q;
     logic                rb_clk;
+    logic                req_q;
     logic [1:0]          copy_q;
     logic                half_q;
     logic [LineBits-1:0] line_q;
@@ -155,10 +151,25 @@ module lce_ctrl_cmd
     );
 
     always_ff @(posedge rb_arg_clk) begin
+      rb_op_q  <= op_i;
       rb_arg_q <= {arg_i[15:8], arg_i[LineBits-1:0]};
     end
 
-    assign rb_load[b] = rb_first & (rb_arg_q[13:12] == 2'(b));
+    // start is low from the second cycle of a reset on, so the copy needs no
+    // reset of its own.
+    always_ff @(posedge clk_i) begin
+      rb_start_q <= start;
+    end
+
+    assign rb_load[b] = rb_start_q & (rb_op_q == OpRdBack) & (rb_arg_q[13:12] == 2'(b));
+
+    always_ff @(posedge clk_i) begin
+      if (!rst_ni) begin
+        req_q <= 1'b0;
+      end else begin
+        req_q <= rb_load[b];
+      end
+    end
 
     lce_clock_gate u_rb_gate (
       .clk_i     (clk_i),
@@ -174,13 +185,14 @@ module lce_ctrl_cmd
       line_q <= rb_arg_q[LineBits-1:0];
     end
 
+    assign rb_req[b]    = req_q;
     assign rb_copy_o[b] = copy_q;
     assign rb_half_o[b] = half_q;
     assign rb_word_o[b] = word_q;
     assign rb_line_o[b] = line_q;
   end
 
-  assign rb_req_o = rb_req_q;
+  assign rb_req_o = rb_req;
 
   // ANSWER
   assign busy  = (op_limit & limit_busy_i)

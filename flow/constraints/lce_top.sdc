@@ -117,14 +117,15 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_first
 
 # RING TO CORE
 # The request enters the core's two-flop synchroniser; the op and argument are
-# held while it is high and copied only after it is synchronised, into arg_q
-# and into each bank's readback copy. Bounded by one functional clk period, no
-# hold check. Registers that drive a module output carry the output's name in
-# the netlist.
+# held while it is high and copied only after it is synchronised, into op_q
+# and arg_q and into each bank's readback copies. Bounded by one functional clk
+# period, no hold check. Registers that drive a module output carry the
+# output's name in the netlist.
 set ring_request [get_cells u_ring_node.req_o*]
 set ring_fields  [get_cells {u_ring_node.op_o* u_ring_node.arg_o*}]
 set core_request [get_cells u_ctrl.u_cmd.u_req_sync.meta_q*]
-set core_fields  [get_cells {u_ctrl.u_cmd.op_q* u_ctrl.u_cmd.arg_q* u_ctrl.u_cmd.g_readback*.rb_arg_q*}]
+set core_fields  [get_cells {u_ctrl.u_cmd.op_q* u_ctrl.u_cmd.arg_q* u_ctrl.u_cmd.g_readback*.rb_op_q*
+  u_ctrl.u_cmd.g_readback*.rb_arg_q*}]
 set_max_delay 1111 -ignore_clock_latency -from $ring_request -to $core_request
 set_false_path -hold -from $ring_request -to $core_request
 set_max_delay 1111 -ignore_clock_latency -from $ring_fields -to $core_fields

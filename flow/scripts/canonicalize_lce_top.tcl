@@ -7,7 +7,8 @@ foreach partition $::env(SYNTH_BLACKBOXES) {
   }
 }
 
-# The reset pipeline has one register per partition, and ready one copy beside
-# each port and one in the controller, each set with the same input; opt_merge
-# would fold each set into one register that cannot sit near all its loads.
-setattr -set keep 1 */c:*rst_pipe_q */c:*ready_q %u
+# The reset pipeline has one register per partition, ready one copy beside
+# each port and one in the controller, and the readback start one copy per
+# bank, each set with the same input; opt_merge would fold each set into one
+# register that cannot sit near all its loads.
+setattr -set keep 1 */c:*rst_pipe_q */c:*ready_q */c:*rb_start_q %u
