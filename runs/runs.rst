@@ -121,17 +121,17 @@ databases.
      - not routed
      - 939.7 x 269.5 um
      - `Top with the wider partitions (T3 to T5)`_
-   * - T6 to T10
+   * - T6 to T11
      - ``lce_top``
      - placement
-     - -380.4 placed (T9, kept); T6 -844.1, T7 -2,080.0, T8 -1,255.1,
-       T10 -4,398.6
-     - -26,706 (T9)
-     - +6.0 (T9)
+     - -509.5 placed (T11, current RTL); T9 -380.4, T6 -844.1, T7 -2,080.0,
+       T8 -1,255.1, T10 -4,398.6
+     - -79,520 (T11); T9 -26,706
+     - +6.0 (T11), +6.0 (T9)
      - not routed
      - not run
      - 939.7 x 269.5 um
-     - `Pipelined controller links (T6 to T10)`_
+     - `Pipelined controller links (T6 to T11)`_
 
 Bank and crossbar placement
 ---------------------------
@@ -483,7 +483,7 @@ The top's detailed route (T5, 6 threads, 5 iterations allowed) left 7,201
 violations after its first iteration and was still running when the
 session's work was landed, so the top has no routed database.
 
-Pipelined controller links (T6 to T10)
+Pipelined controller links (T6 to T11)
 --------------------------------------
 
 ``make lce_top-place THREADS=4 PARTITION_STAGE=4_place``, with the placed
@@ -585,6 +585,32 @@ fix that keeps every cycle count. The ready copies load from the sweep's
 8-bit compare, which can come from a register one cycle earlier. The
 readback request registers sit in the controller and drive the banks across
 the strip, and they can move into each bank's readback set. Neither is
-made: the controller's placement dominates, and it needs a placement that
-keeps the controller together, or timing-driven placement that converges,
-before the RTL's last paths can be read.
+made in T9's RTL.
+
+T11 makes both, on the flow of T9. The ready copies load from a flag of the
+sweep's last write taken a cycle ahead (``sweep_last_q``), and each bank's
+readback request is decoded beside the bank from its own copies of the op,
+the argument and the start (``g_readback[b].req_q``); the bench, coverage
+(lines 100%, 571 of 571; branches 98.7%, 156 of 158) and mutants (29 of 30,
+20 of 20) pass as before. Neither path is left, but the placement moved: WNS
+-509.5 ps, TNS -79,520 ps, hold +6.0 ps
+(runs/reports/lce_top_place_t11.txt).
+
+.. code-block:: text
+
+   -509.5 ps   8  u_xbar/coll_vld -> u_ctrl.u_status.first_grp_q[*]
+   -503.0 ps  16  u_xbar/coll_vld -> u_ctrl.u_status.count_q[*]
+   -473.2 ps   7  u_core_reset_sync.rst_no -> g_port[*].u_port_reg.ready_q
+   -457.7 ps  16  u_ctrl.seq_data_o[*] -> u_ctrl.u_log.valid_q[*]
+   -447.6 ps  16  u_ctrl.d_mismatch_q[*] -> u_ctrl.u_table.u_macro/wd_in[*]
+
+The crossbar's collision event now reaches the status registers through
+BUFx2 repeaters of 341 ps each on a 400 um link, and the controller's own
+paths still run out of its region and back. One more RTL path shows: the
+ready copies load the controller's reset as well (``rst_no`` to the copies),
+which can go if the copies may fall a cycle after the controller. The
+placements of T6 to T11 moved WNS by up to 870 ps for RTL changes of a few
+registers, so the top's placed figure is not yet a measure of the RTL: the
+controller needs a placement that keeps it together next to its table, or
+a timing-driven global placement that converges, before its last paths can
+be read.
