@@ -35,13 +35,15 @@ reference model. Sizes come from the package ``lce_pkg`` and are quoted for
 ``rst_n`` is active low and asynchronous to both clocks. It is synchronised
 into each clock domain by two flip-flops, and every flip-flop behind it uses a
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
-The partitions receive the synchronised core reset on their own ``rst_n``
-port and register it once more before use.
+The synchronised core reset reaches each partition's ``rst_n`` port through a
+register of its own in the top (the reset pipeline), and each partition
+registers it once more before use. The banks and the crossbar therefore
+leave reset in the same cycle, two ``clk`` cycles after the controller.
 
 * R1. ``rst_n`` must stay low for at least 4 ``ring_clk`` periods (40 ns in
   functional mode) with both clocks running. This covers the two-flop
-  synchroniser of the slower domain, the partitions' extra reset stage and one
-  cycle of margin.
+  synchroniser of the slower domain, the reset pipeline and the partitions'
+  own reset register, and one cycle of margin.
 * R2. Reset empties every pipeline, invalidates every accumulator entry,
   returns every copy index to 0, clears the oscillation log, the status flags,
   the pending limit write and the ring's answer register, and puts the ring
@@ -336,7 +338,8 @@ the stage's register in cycle ``n``.
    * - 1
      - P
      - top, under the pins
-     - port word, ``_vld`` and ``ready``; clock gated on ``_vld``
+     - port word, ``_vld`` and a copy of ``ready`` per port, equal to the
+       controller's in every cycle; clock gated on ``_vld``
    * - 2
      - XI
      - ``lce_xbar`` input
@@ -369,19 +372,23 @@ the stage's register in cycle ``n``.
      - accumulator update, each entry adding its increment in place;
        summary register from the broadcast group's entry and the increments
    * - 9
+     - T
+     - top, one register set per bank along the strip
+     - the bank's summary as sent (mismatch, equality, taint); the wire from
+       the bank has this cycle to itself
+   * - 10
      - D
      - top, controller
-     - the four summaries as the banks sent them, with a zero flag per bank;
-       group table read on this edge; the mismatch sum is formed in this
-       cycle
-   * - 10
+     - the four summaries with a zero flag per bank; group table read on
+       this edge; the mismatch sum is formed in this cycle
+   * - 11
      - Q
      - top, controller
      - decision register drives ``seq_*``; table written on this edge;
        mismatch sum held for the log
 
 * R5. Port word to registered compare is 6 cycles for all 32 port-bank pairs.
-  End-of-pass word to decision on ``seq_*`` is 10 cycles when the mark does
+  End-of-pass word to decision on ``seq_*`` is 11 cycles when the mark does
   not wait in the queue (R12). Throughput is 8 words (2,048 cut bits) per
   cycle with no stall.
 
@@ -480,13 +487,13 @@ limit[15:8], count[7:0]}. The controller is its only writer.
   the first ``clk`` edge at which the synchroniser's first stage samples
   ``rst_n`` high as edge 0, a word on the pins is accepted when it is
   captured at edge 259 or later and discarded at edge 258 or earlier.
-* R21. For a broadcast at XO in cycle 3 the entry is read on edge 9 and
-  written on edge 10, the decision edge. Broadcasts are at least two cycles
-  apart, so one broadcast's write never meets another's read. The four
-  summaries are registered on edge 9 as the banks send them, with a zero
-  flag per bank. The saturating sum of their mismatches is formed in cycle
-  9, beside the table read, and goes only to the stored entry and the log;
-  the decision takes the zero flags.
+* R21. For a broadcast at XO in cycle 3 the entry is read on edge 10 and
+  written on edge 11, the decision edge. Broadcasts are at least two cycles
+  apart, so one broadcast's write never meets another's read. Each bank's
+  summary is registered as sent on edge 9 (T), and the four on edge 10 (D),
+  with a zero flag per bank. The saturating sum of their mismatches is
+  formed in cycle 10, beside the table read, and goes only to the stored
+  entry and the log; the decision takes the zero flags.
 * R22. The decision, with ``pc`` the stored count, ``L`` the limit (or the
   pending limit of R26), the mismatch the saturating sum of the four
   summaries, equality the AND and taint the OR of the four summaries, taken in
@@ -510,7 +517,7 @@ limit[15:8], count[7:0]}. The controller is its only writer.
   overwritten: {valid[35], taint[34], cause[33:32], mismatch[31:16],
   count[15:8], group[7:0]}, where cause is 1 for repeat on ``eq2``, 2 for
   repeat on ``eq3`` and 3 for the limit, count is ``pc`` + 1 saturating at 255
-  and taint is the decision's. The entry is written on edge 11, one cycle
+  and taint is the decision's. The entry is written on edge 12, one cycle
   after the decision edge. When both ``eq2`` and ``eq3`` hold, the cause is 1.
 * R25. A limit of 0 is stored as 1. The range is 1 to 255.
 * R26. A ring limit write goes to one pending register (group, limit) and is
@@ -526,8 +533,9 @@ limit[15:8], count[7:0]}. The controller is its only writer.
   pending.
 
 Each bank's ``rb_copy``, ``rb_half``, ``rb_line`` and ``rb_word`` come from
-a register of its own in the controller, loaded from the command on the edge
-that raises that bank's ``rb_req``. The fields are held while ``rb_req`` is
+a register of its own in the controller, loaded on the edge that raises that
+bank's ``rb_req`` from the bank's own copy of the command argument, which is
+taken with the command. The fields are held while ``rb_req`` is
 high (section 3) and keep their value until the next readback of that bank.
 
 6. Control ring

@@ -21,16 +21,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR AT GLOBAL ROUTE
-# Routed wires are longer than the placement estimate; the repair reroutes what it changes.
-# It runs on one core; on the bank it had not finished after 30 minutes, so a pass in
-# a hurry can leave it out (GRT_REPAIR=0) and take the misses to sign-off.
+# Routed wires are longer than the placement estimate. The repair runs on the first
+# route's parasitics, and the whole route is run again after it: the incremental route
+# stopped on GRT-0229 with a usage of 65,535 on one edge after the bank's 980 hold
+# buffers (run R6), and a whole route takes about a minute here. A pass in a hurry can
+# leave the repair out (GRT_REPAIR=0) and take the misses to sign-off.
 if {$::env(GRT_REPAIR)} {
-  global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/6_grt_congestion_repair.rpt
+  global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $build/6_grt_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -6,3 +6,9 @@ foreach partition $::env(SYNTH_BLACKBOXES) {
     setparam -unset $name t:$partition
   }
 }
+
+# The reset pipeline has one register per partition, ready one copy beside
+# each port and one in the controller, and the readback start one copy per
+# bank, each set with the same input; opt_merge would fold each set into one
+# register that cannot sit near all its loads.
+setattr -set keep 1 */c:*rst_pipe_q */c:*ready_q */c:*rb_start_q %u
