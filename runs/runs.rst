@@ -122,6 +122,18 @@ databases.
      - 1,448 router markers, 413 shorts, 16 DRC (R5 layout)
      - 111.9 x 153.4 um, 31.5%
      - `Closing the crossbar (R6)`_
+   * - R6
+     - ``lce_bank``
+     - detailed route (running at this record)
+     - -6.7 placed, -71.0 after the tree, -63.8 at global route, -32.2
+       after its repair
+     - -247.9 placed, -261.7 after the tree, -464.2 after the repair
+     - +10.5 placed, +10.1 after the tree, -21.4 at global route, +3.6
+       after the repair
+     - 0
+     - not yet routed
+     - 184.7 x 214.4 um, 41% (45% placed)
+     - `The bank with in-place accumulators (R6)`_
    * - T4, T5
      - ``lce_top``
      - global route
@@ -712,3 +724,49 @@ registers, so the top's placed figure is not yet a measure of the RTL: the
 controller needs a placement that keeps it together next to its table, or
 a timing-driven global placement that converges, before its last paths can
 be read.
+
+
+The bank with in-place accumulators (R6)
+----------------------------------------
+
+``make lce_bank-grt`` and ``make lce_bank-route ROUTE_ITERATIONS=20
+ROUTE_THREADS=8`` on the RTL of ``620edbf`` (accumulators) and ``9dca9dd``
+(flow). Reports: runs/reports/lce_bank_place.txt, lce_bank_grt.txt.
+
+1. **Cause of R5's overflow.** Each of the 256 entries was read through
+   three 256-way selects (both halves' words at C, the broadcast group at
+   C) and written from two shared adders. The selects' 51 trees of 256
+   leaves converged in the middle of the logic column, where global routing
+   overflowed (R1 to R5).
+2. **RTL.** Each entry now adds its own update in place (a 16-bit
+   saturating adder per entry), so that no entry is read to be written. The
+   halves' counts merge at C and are registered, so that the broadcast of
+   the two increments to the 256 entries and the entries' adders have cycle
+   8 to themselves; only the broadcast group's entry is read, at C, with the
+   update that it takes on that edge carried beside it and added at M. The
+   first try formed the merged count at M (-204 ps placed) and the second
+   read the broadcast entry at M (-109.7 ps placed); both were replaced
+   before routing. Synthesis: 47,468 cells (44,027 before), 6,312 um2 of
+   cells (5,972 before). Bench 15 of 15; hand mutants of the carried update
+   and of the same-cycle lose term fail it (the second only after a new
+   check in the collision run).
+3. **Floorplan.** Unchanged rule (41% of the core, 116 um logic column):
+   die 184.7 x 214.4 um (206.8 um tall before).
+4. **Placement.** -6.7 ps (TNS -247.9 ps) at SS, hold +10.5 ps at FF; SLVT
+   5.6% of cells; 45% of the core. Worst: the broadcast read
+   (``c_eop_grp_q`` to ``eop_read_q``) and the entries' adders.
+5. **Clock tree.** The tree builder cloned the ``gen_bi[0]`` clock gate
+   (271 flops across the column) and left the clone's clock pin open, so 7
+   registers were unclocked and the stage stopped (FLW-0111);
+   ``flow/scripts/gate_clones.tcl`` now connects such clones. After the
+   tree: -71.0 ps setup (TNS -261.7 ps, four SRAM enables), hold +10.1 ps,
+   setup skew 199.7 ps.
+6. **Global route.** No overflow, 38.7% of M2-M5 used (M3 50.6%), against
+   1,532 overflow at 53% in R5; 986,985 um of wire. Setup -63.8 ps and hold
+   -21.4 ps on its wires; the incremental route after the repair stopped on
+   GRT-0229 (a usage of 65,535 on one edge), so the repair is now followed
+   by a whole route: no overflow, setup -32.2 ps (TNS -464.2 ps), hold
+   +3.6 ps, 980 hold buffers.
+
+.. image:: pictures/lce_bank_place.png
+   :width: 300
