@@ -161,6 +161,7 @@ module lce_tb;
   int decision_code  [NumGroups];
   int decision_cycle [NumGroups];
   int decision_pass  [NumGroups];
+  int decision_shown [NumGroups];             // code on seq_data, even when it was wrong
   int decision_history  [NumGroups][$];
   int marks_seen = 0;
   int last_mark_cycle = -100;
@@ -172,6 +173,7 @@ module lce_tb;
       decision_code[g]  = -1;
       decision_cycle[g] = -1;
       decision_pass[g]  = 0;
+      decision_shown[g] = -1;
     end
   end
 
@@ -291,6 +293,7 @@ module lce_tb;
     decision_code[e.grp]  = took;
     decision_cycle[e.grp] = core_cycle;
     decision_pass[e.grp]  = int'(e.data[5:0]);
+    decision_shown[e.grp] = (seq_vld === 1'b1) ? d : -1;
     decision_history[e.grp].push_back(took);
     decision_total++;
     last_group = e.grp;
@@ -880,6 +883,82 @@ module lce_tb;
     run_pass(pass_a);
     run_pass(pass_a);
     expect_kind(GroupA, DecCommit, "R23", "after reset");
+
+    loss_sweep();
+  endtask
+
+  // LOSS SWEEP
+  // Every group loses one word at every slot (2,048 losses), so that the lose
+  // group of every bank-half is decoded for every group. Turn i, two cycles
+  // after turn i - 1, is a pass of group i mod 256: one word with the mark at
+  // its home slot i mod 8, line LossLine + (i mod 256) / 8, the same data in
+  // every pass. A loss of group g at slot s is a word of g beside the mark
+  // word of the last earlier turn at slot s, from a higher port, 2 to 16
+  // cycles before g's own mark: the taint reaches the entry before the mark's
+  // read, not beside it (R18). A loss is placed only in a pass that,
+  // untainted, would commit: stored count at least 1, taint count 0, the line
+  // as in the pass before.
+  localparam int LossLine   = 32;
+  localparam int LossLead   = 20;             // cycles from planning a turn to its mark
+  localparam int LossRounds = 40;             // turns per group at most
+  localparam int LossSeed   = 900;
+
+  function automatic void check_loss(int g, int s, int count);
+    if (decision_count[g] != count) return;   // a missing decision fails in check_seq
+    if (decision_shown[g] == DecCommit || decision_shown[g] == DecRepeat)
+      fail("R8", $sformatf("group %0d lost a word at slot %0d (bank %0d, half %0d); its pass decided %0d, untainted",
+                           g, s, s >> 1, s & 1, decision_shown[g]));
+  endfunction
+
+  task automatic loss_sweep();
+    int         c0 = core_cycle + LossLead + 4;
+    int         start = core_cycle;
+    int         winner_port [int];
+    bit         winner_used [int];
+    logic [7:0] left [NumGroups];
+    int         turns [NumGroups];
+    int         check_slot [NumGroups];
+    int         check_count [NumGroups];
+    int         remaining = NumGroups * NumSlots;
+    int         i;
+    foreach (left[g]) begin
+      left[g]       = '1;
+      turns[g]      = 0;
+      check_slot[g] = -1;
+    end
+    for (i = 0; remaining > 0 && i < LossRounds * NumGroups; i++) begin
+      int g    = i % NumGroups;
+      int home = i % NumSlots;
+      int line = LossLine + g / NumSlots;
+      int c    = c0 + 2 * i;
+      wait_until(c - LossLead);
+      if (check_slot[g] >= 0) check_loss(g, check_slot[g], check_count[g]);
+      check_slot[g] = -1;
+      if (turns[g] > 0 && left[g] != '0 && model.entry_count[g] >= 1 && model.entry_state[g] == 0 &&
+          model.entry_state_known[g]) begin
+        for (int n = 0; n < NumSlots; n++) begin
+          int s = (g + turns[g] + n) % NumSlots;
+          int j = i - 1 - (i - 1 - s) % NumSlots;
+          if (!left[g][s] || winner_used.exists(j)) continue;
+          put(c0 + 2 * j, winner_port[j] + 1 + rng.below(NumPorts - 1 - winner_port[j]),
+              make_word(g, s, line, rng.word(), 1'b0));
+          winner_used[j] = 1'b1;
+          left[g][s]     = 1'b0;
+          check_slot[g]  = s;
+          check_count[g] = decision_count[g] + 1;
+          remaining--;
+          break;
+        end
+      end
+      winner_port[i] = rng.below(NumPorts - 1);
+      put(c, winner_port[i], make_word(g, home, line, lce_words::hash(LossSeed, g), 1'b1));
+      turns[g]++;
+    end
+    wait_until(c0 + 2 * i + 16);
+    foreach (check_slot[g]) if (check_slot[g] >= 0) check_loss(g, check_slot[g], check_count[g]);
+    if (remaining > 0) fail("bench", $sformatf("%0d losses not placed in %0d turns", remaining, i));
+    note($sformatf("loss sweep: %0d losses in %0d passes, %0d cycles", NumGroups * NumSlots - remaining, i,
+                   core_cycle - start));
   endtask
 
   // SPACING
