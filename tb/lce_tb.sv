@@ -1673,6 +1673,178 @@ module lce_tb;
     foreach (prior[i]) prior[i] = (i < sweep.num_groups) ? decision_history[sweep.group_id[i]].size() : 0;
     run_sweep(SweepTimeout);
     check_sweep(prior);
+
+    saturate_sweep();
+    accum_sweep();
+  endtask
+
+  // PLACED PASSES
+  // Words of many passes placed ahead: each in the first cycle from its lower
+  // bound in which its slot is free, on port (slot + cycle) mod 8, so that no
+  // two words meet; each mark at least two cycles after the one before, so
+  // that no mark waits (R11).
+  typedef struct {
+    int                  slot;
+    int                  line;
+    logic [WordBits-1:0] data;
+  } plan_word_t;
+
+  logic [NumSlots-1:0] plan_busy [int];
+  int                  plan_last_mark = -100;
+
+  function automatic plan_word_t plan_word(int slot, int line, logic [WordBits-1:0] data);
+    plan_word_t w;
+    w.slot = slot;
+    w.line = line;
+    w.data = data;
+    return w;
+  endfunction
+
+  function automatic int plan_place(int lo, int g, plan_word_t w, bit eop);
+    int c = lo;
+    while (plan_busy.exists(c) && plan_busy[c][w.slot]) c++;
+    if (!plan_busy.exists(c)) plan_busy[c] = '0;
+    plan_busy[c][w.slot] = 1'b1;
+    put(c, (w.slot + c) % NumPorts, make_word(g, w.slot, w.line, w.data, eop));
+    return c;
+  endfunction
+
+  // A pass of group g from cycle lo on; the last word carries the mark, at
+  // least gap cycles after every other word. Returns the mark's cycle.
+  function automatic int plan_pass(int g, int lo, plan_word_t words [$], int gap);
+    int last = lo;
+    int c;
+    for (int n = 0; n + 1 < words.size(); n++) begin
+      c = plan_place(lo, g, words[n], 1'b0);
+      if (c + gap > last) last = c + gap;
+    end
+    if (plan_last_mark + 2 > last) last = plan_last_mark + 2;
+    c = plan_place(last, g, words[words.size() - 1], 1'b1);
+    plan_last_mark = c;
+    return c;
+  endfunction
+
+  function automatic void plan_shuffle(ref plan_word_t words [$]);
+    for (int i = words.size() - 1; i > 0; i--) begin
+      int         j = rng.below(i + 1);
+      plan_word_t t = words[i];
+      words[i] = words[j];
+      words[j] = t;
+    end
+  endfunction
+
+  // Waits for the given number of further decisions of each group.
+  task automatic wait_groups(int groups [$], int prior [$], int more, int timeout, string rule);
+    int limit = core_cycle + timeout;
+    foreach (groups[n]) begin
+      while (decision_count[groups[n]] < prior[n] + more && core_cycle < limit) @(cycle_done);
+      if (decision_count[groups[n]] < prior[n] + more)
+        fail(rule, $sformatf("group %0d decided %0d times, expected %0d", groups[n],
+                             decision_count[groups[n]] - prior[n], more));
+    end
+    wait_cycles(4);
+  endtask
+
+  // SATURATION
+  // Groups 0x19 + 0x20 k (k = 0 to 7), each in every bank in turn: a pass that
+  // writes its line in both halves of the bank, then a pass in that bank alone
+  // of SatWords words that invert every bit of the line against the first
+  // (264 x 256 = 67,584 changed bits, the halves' words often in one cycle),
+  // and at least four cycles later a mark word that repeats the first pass's
+  // data (no change). The bank's entry passes 65,535 and must hold there; the
+  // other banks add nothing, so the table's last mismatch must be 0xffff, and
+  // a saturation value off by one bit shows (R16).
+  localparam int SatGroup = 8'h19;
+  localparam int SatCount = 8;
+  localparam int SatLine  = 48;
+  localparam int SatWords = 264;
+
+  task automatic saturate_sweep();
+    int          start = core_cycle;
+    logic [39:0] value;
+    for (int r = 0; r < NumBanks; r++) begin
+      int                  groups [$];
+      int                  prior [$];
+      int                  mark1 [SatCount];
+      logic [WordBits-1:0] first [SatCount];
+      int                  lo = core_cycle + 4;
+      plan_busy.delete();
+      for (int k = 0; k < SatCount; k++) begin
+        int         g    = SatGroup + 32 * k;
+        int         bank = (k + r) % NumBanks;
+        plan_word_t ws [$];
+        groups.push_back(g);
+        prior.push_back(decision_count[g]);
+        first[k] = rng.word();
+        ws.push_back(plan_word(2 * bank + 1, SatLine + k, first[k]));
+        ws.push_back(plan_word(2 * bank, SatLine + k, first[k]));
+        mark1[k] = plan_pass(g, lo, ws, 0);
+      end
+      for (int k = 0; k < SatCount; k++) begin
+        int         bank = (k + r) % NumBanks;
+        plan_word_t ws [$];
+        for (int n = 0; n < SatWords; n++) ws.push_back(plan_word(2 * bank + n % 2, SatLine + k, ~first[k]));
+        ws.push_back(plan_word(2 * bank, SatLine + k, first[k]));
+        void'(plan_pass(groups[k], mark1[k] + 1, ws, 4));
+      end
+      wait_groups(groups, prior, 2, 2 * SatWords + 200, "R10");
+      foreach (groups[k]) begin
+        if (model.entry_mismatch[groups[k]] != MismatchMax)
+          fail("bench", $sformatf("group %0d: model mismatch %0d, not saturated", groups[k], model.entry_mismatch[groups[k]]));
+        read_entry(groups[k], ExpDone, "R16", value);
+        if (value[31:16] !== 16'hffff)
+          fail("R16", $sformatf("group %0d, bank %0d: last mismatch %h, expected saturated at ffff", groups[k],
+                                (k + r) % NumBanks, value[31:16]));
+      end
+    end
+    note($sformatf("saturation: %0d entries in %0d cycles", NumBanks * SatCount, core_cycle - start));
+  endtask
+
+  // ACCUMULATOR SWEEP
+  // All 256 groups, 64 at a time on lines of their own. A first pass writes
+  // the group's line once in every slot; the second writes 1 to AccWordsMax
+  // words of random data in each bank, each in a random half, so that every
+  // entry of every bank adds counts of varied size (up to about 5,600 changed
+  // bits, every bit of the low 12 set and cleared). The table keeps the
+  // four banks' sum as the last mismatch; each group's entry is read and
+  // compared with the model (R16).
+  localparam int AccWordsMax = 40;
+
+  task automatic accum_sweep();
+    int          start = core_cycle;
+    longint      total = 0;
+    logic [39:0] value;
+    for (int b = 0; b < NumGroups / SweepGroups; b++) begin
+      int groups [$];
+      int prior [$];
+      int mark1 [SweepGroups];
+      int lo = core_cycle + 4;
+      plan_busy.delete();
+      for (int n = 0; n < SweepGroups; n++) begin
+        plan_word_t ws [$];
+        groups.push_back(b * SweepGroups + n);
+        prior.push_back(decision_count[b * SweepGroups + n]);
+        for (int s = 0; s < NumSlots; s++) ws.push_back(plan_word(s, n, rng.word()));
+        plan_shuffle(ws);
+        mark1[n] = plan_pass(groups[n], lo, ws, 0);
+      end
+      for (int n = 0; n < SweepGroups; n++) begin
+        plan_word_t ws [$];
+        for (int k = 0; k < NumBanks; k++) begin
+          int count = 1 + rng.below(AccWordsMax);
+          for (int m = 0; m < count; m++) ws.push_back(plan_word(2 * k + rng.below(2), n, rng.word()));
+        end
+        plan_shuffle(ws);
+        void'(plan_pass(groups[n], mark1[n] + 1, ws, 0));
+      end
+      wait_groups(groups, prior, 2, 4000, "R10");
+      foreach (groups[n]) begin
+        read_entry(groups[n], ExpDone, "R16", value);
+        total += model.entry_mismatch[groups[n]];
+      end
+    end
+    note($sformatf("accumulator sweep: %0d groups, mean last mismatch %0d, %0d cycles", NumGroups,
+                   total / NumGroups, core_cycle - start));
   endtask
 
   // VERDICT
