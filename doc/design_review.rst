@@ -77,8 +77,8 @@ First review
      - The first loser's group is tainted; the taint count covers
        ``HistDepth`` further passes; a second loser sets overflow (R8, R17,
        R23).
-     - ``collision``, with checks of no commit and no repeat while tainted;
-       would fail without the fix.
+     - ``collision``, with checks of no commit and no repeat while tainted,
+       and a loss of every group at every slot; would fail without the fix.
    * - DR-8
      - Rows of three SRAMs with 14 um gaps offer about 480 vertical tracks
        for 521 pins per SRAM.
