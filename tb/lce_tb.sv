@@ -1459,10 +1459,11 @@ module lce_tb;
     read_status("R2", 0, value);
     if (value[7:0] !== 8'h01) fail("R2", $sformatf("status %h after reset", value));
 
-    // copy indices restart at 0, accumulator entries are empty
-    pass_p.seed = 450;
+    // copy indices restart at 0 in every bank (P's were 2), accumulator entries are empty
+    pass_p.seed  = 450;
+    pass_p.slots = 8'hff;
     run_pass(pass_p);
-    read_back(2, 0, 0, 50, 2, ExpDone, "R14", value);
+    for (int b = 0; b < NumBanks; b++) read_back(b, 0, b % 2, 50, 2 + b, ExpDone, "R14", value);
     run_pass(pass_q);
     read_entry(GroupQ, ExpDone, "R2", value);
   endtask
