@@ -161,6 +161,7 @@ module lce_tb;
   int decision_code  [NumGroups];
   int decision_cycle [NumGroups];
   int decision_pass  [NumGroups];
+  int decision_shown [NumGroups];             // code on seq_data, even when it was wrong
   int decision_history  [NumGroups][$];
   int marks_seen = 0;
   int last_mark_cycle = -100;
@@ -172,6 +173,7 @@ module lce_tb;
       decision_code[g]  = -1;
       decision_cycle[g] = -1;
       decision_pass[g]  = 0;
+      decision_shown[g] = -1;
     end
   end
 
@@ -291,6 +293,7 @@ module lce_tb;
     decision_code[e.grp]  = took;
     decision_cycle[e.grp] = core_cycle;
     decision_pass[e.grp]  = int'(e.data[5:0]);
+    decision_shown[e.grp] = (seq_vld === 1'b1) ? d : -1;
     decision_history[e.grp].push_back(took);
     decision_total++;
     last_group = e.grp;
@@ -883,6 +886,82 @@ module lce_tb;
     run_pass(pass_a);
     run_pass(pass_a);
     expect_kind(GroupA, DecCommit, "R23", "after reset");
+
+    loss_sweep();
+  endtask
+
+  // LOSS SWEEP
+  // Every group loses one word at every slot (2,048 losses), so that the lose
+  // group of every bank-half is decoded for every group. Turn i, two cycles
+  // after turn i - 1, is a pass of group i mod 256: one word with the mark at
+  // its home slot i mod 8, line LossLine + (i mod 256) / 8, the same data in
+  // every pass. A loss of group g at slot s is a word of g beside the mark
+  // word of the last earlier turn at slot s, from a higher port, 2 to 16
+  // cycles before g's own mark: the taint reaches the entry before the mark's
+  // read, not beside it (R18). A loss is placed only in a pass that,
+  // untainted, would commit: stored count at least 1, taint count 0, the line
+  // as in the pass before.
+  localparam int LossLine   = 32;
+  localparam int LossLead   = 20;             // cycles from planning a turn to its mark
+  localparam int LossRounds = 40;             // turns per group at most
+  localparam int LossSeed   = 900;
+
+  function automatic void check_loss(int g, int s, int count);
+    if (decision_count[g] != count) return;   // a missing decision fails in check_seq
+    if (decision_shown[g] == DecCommit || decision_shown[g] == DecRepeat)
+      fail("R8", $sformatf("group %0d lost a word at slot %0d (bank %0d, half %0d); its pass decided %0d, untainted",
+                           g, s, s >> 1, s & 1, decision_shown[g]));
+  endfunction
+
+  task automatic loss_sweep();
+    int         c0 = core_cycle + LossLead + 4;
+    int         start = core_cycle;
+    int         winner_port [int];
+    bit         winner_used [int];
+    logic [7:0] left [NumGroups];
+    int         turns [NumGroups];
+    int         check_slot [NumGroups];
+    int         check_count [NumGroups];
+    int         remaining = NumGroups * NumSlots;
+    int         i;
+    foreach (left[g]) begin
+      left[g]       = '1;
+      turns[g]      = 0;
+      check_slot[g] = -1;
+    end
+    for (i = 0; remaining > 0 && i < LossRounds * NumGroups; i++) begin
+      int g    = i % NumGroups;
+      int home = i % NumSlots;
+      int line = LossLine + g / NumSlots;
+      int c    = c0 + 2 * i;
+      wait_until(c - LossLead);
+      if (check_slot[g] >= 0) check_loss(g, check_slot[g], check_count[g]);
+      check_slot[g] = -1;
+      if (turns[g] > 0 && left[g] != '0 && model.entry_count[g] >= 1 && model.entry_state[g] == 0 &&
+          model.entry_state_known[g]) begin
+        for (int n = 0; n < NumSlots; n++) begin
+          int s = (g + turns[g] + n) % NumSlots;
+          int j = i - 1 - (i - 1 - s) % NumSlots;
+          if (!left[g][s] || winner_used.exists(j)) continue;
+          put(c0 + 2 * j, winner_port[j] + 1 + rng.below(NumPorts - 1 - winner_port[j]),
+              make_word(g, s, line, rng.word(), 1'b0));
+          winner_used[j] = 1'b1;
+          left[g][s]     = 1'b0;
+          check_slot[g]  = s;
+          check_count[g] = decision_count[g] + 1;
+          remaining--;
+          break;
+        end
+      end
+      winner_port[i] = rng.below(NumPorts - 1);
+      put(c, winner_port[i], make_word(g, home, line, lce_words::hash(LossSeed, g), 1'b1));
+      turns[g]++;
+    end
+    wait_until(c0 + 2 * i + 16);
+    foreach (check_slot[g]) if (check_slot[g] >= 0) check_loss(g, check_slot[g], check_count[g]);
+    if (remaining > 0) fail("bench", $sformatf("%0d losses not placed in %0d turns", remaining, i));
+    note($sformatf("loss sweep: %0d losses in %0d passes, %0d cycles", NumGroups * NumSlots - remaining, i,
+                   core_cycle - start));
   endtask
 
   // SPACING
@@ -1385,10 +1464,11 @@ module lce_tb;
     read_status("R2", 0, value);
     if (value[7:0] !== 8'h01) fail("R2", $sformatf("status %h after reset", value));
 
-    // copy indices restart at 0, accumulator entries are empty
-    pass_p.seed = 450;
+    // copy indices restart at 0 in every bank (P's were 2), accumulator entries are empty
+    pass_p.seed  = 450;
+    pass_p.slots = 8'hff;
     run_pass(pass_p);
-    read_back(2, 0, 0, 50, 2, ExpDone, "R14", value);
+    for (int b = 0; b < NumBanks; b++) read_back(b, 0, b % 2, 50, 2 + b, ExpDone, "R14", value);
     run_pass(pass_q);
     read_entry(GroupQ, ExpDone, "R2", value);
   endtask
@@ -1599,6 +1679,178 @@ module lce_tb;
     foreach (prior[i]) prior[i] = (i < sweep.num_groups) ? decision_history[sweep.group_id[i]].size() : 0;
     run_sweep(SweepTimeout);
     check_sweep(prior);
+
+    saturate_sweep();
+    accum_sweep();
+  endtask
+
+  // PLACED PASSES
+  // Words of many passes placed ahead: each in the first cycle from its lower
+  // bound in which its slot is free, on port (slot + cycle) mod 8, so that no
+  // two words meet; each mark at least two cycles after the one before, so
+  // that no mark waits (R11).
+  typedef struct {
+    int                  slot;
+    int                  line;
+    logic [WordBits-1:0] data;
+  } plan_word_t;
+
+  logic [NumSlots-1:0] plan_busy [int];
+  int                  plan_last_mark = -100;
+
+  function automatic plan_word_t plan_word(int slot, int line, logic [WordBits-1:0] data);
+    plan_word_t w;
+    w.slot = slot;
+    w.line = line;
+    w.data = data;
+    return w;
+  endfunction
+
+  function automatic int plan_place(int lo, int g, plan_word_t w, bit eop);
+    int c = lo;
+    while (plan_busy.exists(c) && plan_busy[c][w.slot]) c++;
+    if (!plan_busy.exists(c)) plan_busy[c] = '0;
+    plan_busy[c][w.slot] = 1'b1;
+    put(c, (w.slot + c) % NumPorts, make_word(g, w.slot, w.line, w.data, eop));
+    return c;
+  endfunction
+
+  // A pass of group g from cycle lo on; the last word carries the mark, at
+  // least gap cycles after every other word. Returns the mark's cycle.
+  function automatic int plan_pass(int g, int lo, plan_word_t words [$], int gap);
+    int last = lo;
+    int c;
+    for (int n = 0; n + 1 < words.size(); n++) begin
+      c = plan_place(lo, g, words[n], 1'b0);
+      if (c + gap > last) last = c + gap;
+    end
+    if (plan_last_mark + 2 > last) last = plan_last_mark + 2;
+    c = plan_place(last, g, words[words.size() - 1], 1'b1);
+    plan_last_mark = c;
+    return c;
+  endfunction
+
+  function automatic void plan_shuffle(ref plan_word_t words [$]);
+    for (int i = words.size() - 1; i > 0; i--) begin
+      int         j = rng.below(i + 1);
+      plan_word_t t = words[i];
+      words[i] = words[j];
+      words[j] = t;
+    end
+  endfunction
+
+  // Waits for the given number of further decisions of each group.
+  task automatic wait_groups(int groups [$], int prior [$], int more, int timeout, string rule);
+    int limit = core_cycle + timeout;
+    foreach (groups[n]) begin
+      while (decision_count[groups[n]] < prior[n] + more && core_cycle < limit) @(cycle_done);
+      if (decision_count[groups[n]] < prior[n] + more)
+        fail(rule, $sformatf("group %0d decided %0d times, expected %0d", groups[n],
+                             decision_count[groups[n]] - prior[n], more));
+    end
+    wait_cycles(4);
+  endtask
+
+  // SATURATION
+  // Groups 0x19 + 0x20 k (k = 0 to 7), each in every bank in turn: a pass that
+  // writes its line in both halves of the bank, then a pass in that bank alone
+  // of SatWords words that invert every bit of the line against the first
+  // (264 x 256 = 67,584 changed bits, the halves' words often in one cycle),
+  // and at least four cycles later a mark word that repeats the first pass's
+  // data (no change). The bank's entry passes 65,535 and must hold there; the
+  // other banks add nothing, so the table's last mismatch must be 0xffff, and
+  // a saturation value off by one bit shows (R16).
+  localparam int SatGroup = 8'h19;
+  localparam int SatCount = 8;
+  localparam int SatLine  = 48;
+  localparam int SatWords = 264;
+
+  task automatic saturate_sweep();
+    int          start = core_cycle;
+    logic [39:0] value;
+    for (int r = 0; r < NumBanks; r++) begin
+      int                  groups [$];
+      int                  prior [$];
+      int                  mark1 [SatCount];
+      logic [WordBits-1:0] first [SatCount];
+      int                  lo = core_cycle + 4;
+      plan_busy.delete();
+      for (int k = 0; k < SatCount; k++) begin
+        int         g    = SatGroup + 32 * k;
+        int         bank = (k + r) % NumBanks;
+        plan_word_t ws [$];
+        groups.push_back(g);
+        prior.push_back(decision_count[g]);
+        first[k] = rng.word();
+        ws.push_back(plan_word(2 * bank + 1, SatLine + k, first[k]));
+        ws.push_back(plan_word(2 * bank, SatLine + k, first[k]));
+        mark1[k] = plan_pass(g, lo, ws, 0);
+      end
+      for (int k = 0; k < SatCount; k++) begin
+        int         bank = (k + r) % NumBanks;
+        plan_word_t ws [$];
+        for (int n = 0; n < SatWords; n++) ws.push_back(plan_word(2 * bank + n % 2, SatLine + k, ~first[k]));
+        ws.push_back(plan_word(2 * bank, SatLine + k, first[k]));
+        void'(plan_pass(groups[k], mark1[k] + 1, ws, 4));
+      end
+      wait_groups(groups, prior, 2, 2 * SatWords + 200, "R10");
+      foreach (groups[k]) begin
+        if (model.entry_mismatch[groups[k]] != MismatchMax)
+          fail("bench", $sformatf("group %0d: model mismatch %0d, not saturated", groups[k], model.entry_mismatch[groups[k]]));
+        read_entry(groups[k], ExpDone, "R16", value);
+        if (value[31:16] !== 16'hffff)
+          fail("R16", $sformatf("group %0d, bank %0d: last mismatch %h, expected saturated at ffff", groups[k],
+                                (k + r) % NumBanks, value[31:16]));
+      end
+    end
+    note($sformatf("saturation: %0d entries in %0d cycles", NumBanks * SatCount, core_cycle - start));
+  endtask
+
+  // ACCUMULATOR SWEEP
+  // All 256 groups, 64 at a time on lines of their own. A first pass writes
+  // the group's line once in every slot; the second writes 1 to AccWordsMax
+  // words of random data in each bank, each in a random half, so that every
+  // entry of every bank adds counts of varied size (up to about 5,600 changed
+  // bits, every bit of the low 12 set and cleared). The table keeps the
+  // four banks' sum as the last mismatch; each group's entry is read and
+  // compared with the model (R16).
+  localparam int AccWordsMax = 40;
+
+  task automatic accum_sweep();
+    int          start = core_cycle;
+    longint      total = 0;
+    logic [39:0] value;
+    for (int b = 0; b < NumGroups / SweepGroups; b++) begin
+      int groups [$];
+      int prior [$];
+      int mark1 [SweepGroups];
+      int lo = core_cycle + 4;
+      plan_busy.delete();
+      for (int n = 0; n < SweepGroups; n++) begin
+        plan_word_t ws [$];
+        groups.push_back(b * SweepGroups + n);
+        prior.push_back(decision_count[b * SweepGroups + n]);
+        for (int s = 0; s < NumSlots; s++) ws.push_back(plan_word(s, n, rng.word()));
+        plan_shuffle(ws);
+        mark1[n] = plan_pass(groups[n], lo, ws, 0);
+      end
+      for (int n = 0; n < SweepGroups; n++) begin
+        plan_word_t ws [$];
+        for (int k = 0; k < NumBanks; k++) begin
+          int count = 1 + rng.below(AccWordsMax);
+          for (int m = 0; m < count; m++) ws.push_back(plan_word(2 * k + rng.below(2), n, rng.word()));
+        end
+        plan_shuffle(ws);
+        void'(plan_pass(groups[n], mark1[n] + 1, ws, 0));
+      end
+      wait_groups(groups, prior, 2, 4000, "R10");
+      foreach (groups[n]) begin
+        read_entry(groups[n], ExpDone, "R16", value);
+        total += model.entry_mismatch[groups[n]];
+      end
+    end
+    note($sformatf("accumulator sweep: %0d groups, mean last mismatch %0d, %0d cycles", NumGroups,
+                   total / NumGroups, core_cycle - start));
   endtask
 
   // VERDICT
