@@ -178,15 +178,15 @@ like) gives about twice that, so the planned sizes are corrected here to it.
      - 3,639 um2
    * - ``lce_top`` (own)
      - 11,000
-     - 8,677
-     - 3,243
-     - 44
-     - 1,705 um2 and 1 SRAM
+     - 8,917
+     - 3,409
+     - 53
+     - 1,386 um2 and 1 SRAM
    * - All levels
      - about 110,000
-     - 225,737
-     - 34,461
-     - 1,155
+     - 225,977
+     - 34,539
+     - 1,164
      -
 
 The bank dominates. Its 256 accumulator entries of 17 bits each, with a
@@ -206,8 +206,10 @@ cells for the bank, 44,000 for the crossbar and 22,000 for the top, twice the
 statement of work's planned sizes; the sign-off size check, at 1.5 times
 those, passes all three levels.
 
-The top's count is that of the RTL of ``5e7285f``, whose controller keeps
-the four raw bank summaries and a readback field register per bank.
+The top's count is that of the RTL of ``4bd4532`` (``make lce_top-synth``),
+whose controller registers each bank's summary on its way across the strip,
+keeps a reset pipeline register per partition and local copies of the
+readback argument and of ``ready``. Cell areas leave the SRAMs out.
 
 At 53% utilisation the bank's core would be 142.5 x 203.0 um (planned 143 x
 170 um) and the crossbar's 60.4 x 121.0 um, but neither routed on M2-M5 at
