@@ -63,31 +63,139 @@ region ring_out [list [$last xMax] [$core yMin] [$core xMax] [$core yMax]] \
 # CONTROLLER REGION
 # Global placement is not timing-driven, and it leaves the controller where its
 # wires balance, 200 to 300 um east of the group table and the sequencer pins
-# that it drives in the same cycle (runs T6 and T8). After the repair, the
-# incremental placement holds the controller's registers and the core reset
-# synchroniser at the west end, between the bands so as not to meet the port
-# regions (run T9). The per-bank summary pipeline and readback registers are
-# left out, to land along the strip between the controller and their bank.
-# With the region in the first placement too, Nesterov diverged (GPL-0305);
-# with the registers' input logic in it as well, setup fell to -4.4 ns
-# (run T10).
-proc controller_region { } {
+# that it drives in the same cycle (runs T6 and T8). With its registers alone
+# held at the west end, their logic stayed spread along the strip (T9, T11),
+# and the incremental placement after the repair, which targets a uniform
+# density of about 0.10 whatever -density says (GPL-0023 in T13), spread it
+# over the whole strip (T13, -14.2 ns). So the whole controller, its registers
+# and the logic of their inputs, the table's inputs and the sequencer outputs,
+# is held from the first placement on, in a box beside the table sized from its
+# area. The per-bank summary pipeline and readback registers stay out, to land
+# along the strip between the controller and their bank.
+proc controller_member { inst } {
+  set name [$inst getName]
+  if { [[$inst getMaster] isBlock] } {
+    return 0
+  }
+  if { [string first u_ctrl. $name] != 0 && [string first u_core_reset_sync. $name] != 0 } {
+    return 0
+  }
+  return [expr { [string first .g_sum_pipe $name] < 0 && [string first .g_readback $name] < 0 }]
+}
+
+# The controller's registers and the combinational cells behind their data
+# inputs, the table's inputs and the seq_* outputs, walked back to the first
+# register, partition or port. Clock, scan-in and scan-enable pins are not
+# followed.
+proc controller_cone { } {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set first [[$block findInst u_bank0] getBBox]
   set members {}
+  set nets {}
+  set ends [list [$block findInst u_ctrl.u_table.u_macro]]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [[$inst getMaster] isBlock] } {
-      continue
+    if { [controller_member $inst] } {
+      lappend members $inst
+      lappend ends $inst
     }
-    if { [string first u_ctrl. $name] == 0 || [string first u_core_reset_sync. $name] == 0 } {
-      if { [string first .g_sum_pipe $name] < 0 && [string first .g_readback $name] < 0 } {
-        lappend members $inst
+  }
+  foreach inst $ends {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE clk} && [$iterm getNet] ne "NULL" } {
+        lappend nets [$iterm getNet]
       }
     }
   }
-  region controller [list [$core xMin] [$first yMin] [$first xMin] [$first yMax]] $members
+  foreach bterm [$block getBTerms] {
+    if { [string match seq_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT" } {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while { [llength $nets] } {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if { [dict exists $seen net[$net getId]] } {
+      continue
+    }
+    dict set seen net[$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$iterm isOutputSignal] || [$master isBlock] || [$master isSequential] \
+        || [dict exists $seen inst[$inst getId]] } {
+        continue
+      }
+      dict set seen inst[$inst getId] 1
+      lappend members $inst
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $members
+}
+
+proc cell_area { insts } {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+  return $area
+}
+
+# The box spans the west end, from the core edge to u_bank0, between the
+# bands, centred on the table. Its area is the table's and three times the
+# cone's before repair: in T13 the controller's registers grew by 22% in
+# repair_design (342.7 to 418.5 um2), and the repeaters that it adds inside the
+# box join the region for the incremental placement, which then fills the box
+# to about half (uniform density, GPL-0023).
+set controller_spread 3.0
+proc controller_box { members } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set first [[$block findInst u_bank0] getBBox]
+  set table [[$block findInst u_ctrl.u_table.u_macro] getBBox]
+  set area [expr { $::controller_spread * [cell_area $members] \
+    + [ord::dbu_to_microns [$table getDX]] * [ord::dbu_to_microns [$table getDY]] }]
+  set width [expr { [$first xMin] - [$core xMin] }]
+  set height [expr { round($area / [ord::dbu_to_microns $width] * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set height [expr { min($height, [$first getDY]) }]
+  set y0 [expr { ([$table yMin] + [$table yMax] - $height) / 2 }]
+  set y0 [expr { max([$first yMin], min($y0, [$first yMax] - $height)) }]
+  utl::info FLW 621 "controller: [llength $members] cells, [format %.1f [cell_area $members]] um2, box [format %.1f $area] um2"
+  return [list [$core xMin] $y0 [$first xMin] [expr { $y0 + $height }]]
+}
+
+# For the incremental placement the region takes the cone again, under its
+# names (repair_design resizes in place), and every repeater that repair_design
+# left inside the box, which serves the controller's own nets; otherwise the
+# top-level density would push those out of the region.
+proc controller_region { box names } {
+  set block [ord::get_db_block]
+  set members {}
+  set seen [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      lappend members $inst
+      dict set seen $name 1
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" \
+      || [dict exists $seen [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+      lappend members $inst
+    }
+  }
+  region controller $box $members
 }
 
 # The legaliser spends minutes on the inclusive regions where it needs one
@@ -100,6 +208,8 @@ proc drop_regions { } {
       foreach inst [$group getInsts] {
         $group removeInst $inst
       }
+      # A group outlives its region, and its name could not be taken again.
+      odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
   }
@@ -110,6 +220,10 @@ proc drop_regions { } {
 # (GPL-0305); alone it diverged and reverted to a snapshot, and the repaired
 # setup swung from -32 to -483 ps between 15 and 25 um bands. The chains
 # below are ordered on this placement.
+set cone [controller_cone]
+set controller_box [controller_box $cone]
+set cone_names [lmap inst $cone { $inst getName }]
+region controller $controller_box $cone
 global_placement -density $density -pad_left 1 -pad_right 1
 
 drop_regions
@@ -222,9 +336,15 @@ estimate_parasitics -placement
 # bands and channels first.
 repair_design
 release_partitions
-controller_region
+controller_region $controller_box $cone_names
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
 drop_regions
+
+# The incremental placement moves the placed cells too, so the wires that it
+# lengthened are repaired again before legalising (T13: 190 fF nets, 4 ns
+# slews); the repeaters that this puts on the partitions go to their edges.
+repair_design
+clear_partitions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
