@@ -340,9 +340,14 @@ controller_region $controller_box $cone_names
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
 drop_regions
 
-# The incremental placement moves the placed cells too, so the wires that it
-# lengthened are repaired again before legalising (T13: 190 fF nets, 4 ns
-# slews); the repeaters that this puts on the partitions go to their edges.
+# The incremental placement moves the placed cells too and leaves some
+# repeater chains bunched at one end (T14: a BUFx16f at u_bank3's rb_data
+# driving 123.5 fF into the controller, 1.39 ns), so the wires are repaired
+# again on the legal placement. The parasitics must be estimated again first:
+# on the estimate from before the move, repair_design found nothing (T14).
+clear_partitions
+detailed_placement
+estimate_parasitics -placement
 repair_design
 clear_partitions
 detailed_placement
