@@ -345,10 +345,14 @@ drop_regions
 # driving 123.5 fF into the controller, 1.39 ns), so the wires are repaired
 # again on the legal placement. The parasitics must be estimated again first:
 # on the estimate from before the move, repair_design found nothing (T14).
+# Slew and capacitance alone left BUFx16f driving 250 to 300 um unrepeated,
+# 380 ps a segment (T15), so wires are also cut at the resizer's own
+# repeater length for the platform's buffers (rsz::find_max_wire_length,
+# 151 um; RSZ-0058 in the partitions' tree stage).
 clear_partitions
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length [expr { [rsz::find_max_wire_length] * 1e6 }]
 clear_partitions
 detailed_placement
 estimate_parasitics -placement
