@@ -155,6 +155,17 @@ databases.
      - not run
      - 939.7 x 269.5 um
      - `Pipelined controller links (T6 to T11)`_
+   * - T12 to T18
+     - ``lce_top``
+     - placement
+     - -26.7 placed (T18); T12 stopped (GPL-0305), T13 -14,186.8, T14
+       -826.7, T15 -63.7, T16 -26.7, T17 -124.2
+     - -26.7 (T18); T13 -1,329,246
+     - -15.0 at FF (T18, T14 to T16); T13 +6.0
+     - not routed
+     - not run
+     - 939.7 x 277.0 um
+     - `Top placement on the taller bank (T12 to T18)`_
 
 Bank and crossbar placement
 ---------------------------
@@ -725,6 +736,208 @@ controller needs a placement that keeps it together next to its table, or
 a timing-driven global placement that converges, before its last paths can
 be read.
 
+
+Top placement on the taller bank (T12 to T18)
+---------------------------------------------
+
+``make lce_top-place PARTITION_STAGE=5_cts THREADS=4 -o build/lce_top/3_scan.odb
+-o doc/pin_order_lce_top.txt``, with ``PLACE_DENSITY=0.70`` on the command line
+for T13 to T16 and from ``flow/lce_top/config.mk`` for T17 and T18; T12 ran
+at the config's 0.60 then. The ``-o`` options keep make from rebuilding the
+synthesis, the floorplan and the partitions, whose sources are newer in the
+checkout than the build's copies; the scan database is the one T12 and T13
+started from. RTL of ``5df683e``, partition views from the tree stage
+(bank 184.7 x 214.4 um, 206.8 um tall before); die 939.7 x 277.0 um. Each
+run takes 6 to 11 minutes at 4 threads and about 3.7 GB. Reports:
+runs/reports/lce_top_place.txt (T18).
+
+1. **T12 stopped in the first global placement**, before scan and repair
+   (``place_lce_top.tcl`` line 113), not in the incremental one. Its
+   top-level overflow fell to 0.199 at iteration 300, rose again to 0.86
+   by iteration 380 with the wire length up 17 to 24% per 10 iterations,
+   then crept down to 0.16 while the density penalty grew to 7e32, until
+   the step went to NaN (GPL-0305, iteration 2,840). T13 at 0.70 followed
+   the same course and ended at 0.097 on iteration 327, just before that
+   swing. Room is not the cause: in the first placement the top level has
+   1,084 um2 of movable cells in 20,808 um2 of free area (5.2%; the bands
+   belong to the port regions then). It is the placer's instability on a
+   sparse, fragmented top level; 0.70 avoids it on this netlist and is now
+   the config's value.
+2. **T13 spread the controller because the incremental placement ignores
+   -density.** It targets a uniform density, cell area over free area plus
+   0.01 (GPL-0023: 0.1002 for the top level and 0.0654 for the controller
+   region in T13; 0.0870 in the T4-era log). After 300 iterations with the
+   placed cells locked (GPL-1010, overflow 0.27, controller 0.42), the
+   unlocked pass spread every cell to a tenth of each bin. The region held
+   only the 949 registers; their logic had none. Of the 6,707 cells of
+   the controller's cone after repair (registers, their input logic and
+   its repeaters), 4,568 lay east of x = 40 um, median x 89 um, 90% within
+   521 um; 2.49 m of half-perimeter wire (T14: 1.49 m). T13's worst path
+   has stages of 2.9 and 4.0 ns (``wire3775``, ``_07966_``): its wires were
+   repaired before that move.
+3. **Area budget.** The top has no shortage of room.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Area
+        - um2
+        - Source
+      * - Rows (placeable), whole core
+        - 77,447
+        - ``3_scan.odb``
+      * - Bands (eight port regions)
+        - 56,704
+        - GPL-0015, T13
+      * - West end between the bands (35.2 x 214.4 um), table 373 um2 inside
+        - 7,548
+        - GPL-0015, T13
+      * - Four channels (10.8 to 11.0 um) and the east end (7.9 um)
+        - 11,100
+        - floorplan, 214.4 um tall
+      * - Above and below the crossbar (111.9 x 61.0 um)
+        - 6,830
+        - floorplan
+      * - Standard cells before repair (taps and end caps 424 um2 apart)
+        - 1,635
+        - ``3_scan.odb``
+      * - Standard cells after the first repair
+        - 5,940 (T14), 6,753 (T13)
+        - GPL-1014
+      * - Standard cells placed
+        - 6,484 (T18)
+        - ``4_place.odb``
+
+4. **Controller cone region (T14).** The controller's registers (the same
+   set as T9's region), the combinational cells behind their data inputs,
+   the table's inputs and the ``seq_*`` outputs, walked back to the first
+   register, partition or port: 3,814 cells, 596.0 um2. They go in a box
+   across the west end, centred on the table, of the table's area plus
+   three times theirs: 35.2 x 61.4 um (y 107.8 to 169.2 um), from the first
+   placement on. The first placement converges with it (top level at
+   iteration 315, controller at 370). For the incremental placement the
+   region takes the cone again with the repeaters that repair left inside
+   the box (3,926 cells, 890.8 um2, uniform target 0.42); the top level's
+   target is 0.077.
+5. **Repair after the move (T15, T16, T18).** The second repair_design of
+   T14 ran on the parasitics estimated before the incremental placement
+   and found nothing. Estimated again (T15) it mends 2,109 slew and 42
+   capacitance misses with 4,374 repeaters. Cutting wires at the
+   resizer's own repeater length too, ``rsz::find_max_wire_length``
+   (151 um, as RSZ-0058 prints in the partitions' tree stage), gives 3,253
+   long wires and 6,012 repeaters (T16). Both repairs put repeaters on the
+   partitions, which ``clear_partitions`` moves to their edges (2,715 in
+   T15, 3,661 in T16) before legalising.
+6. **Last slew repair (T17, T18).** Moved to the edges, some repeaters
+   drive more wire than they were sized for (T16: 36 pins up to 540 ps at
+   SS against 320 ps). With the long-wire cut, a last repair_design put
+   751 repeaters on the wires' straight lines, 724 of them on the
+   partitions, and setup fell to -124.2 ps (T17, stopped by hand in its
+   checks before writing its database; figures from its log). Slew and
+   capacitance alone (T18): 36 repeaters, 12 moved off, setup unchanged,
+   one pin left at 351 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS at SS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Placement behaviour
+   * - T12
+     - flow of T11, density 0.60
+     - none
+     - none
+     - none
+     - first placement diverged (GPL-0305) at iteration 2,840
+   * - T13
+     - density 0.70
+     - -14,186.8
+     - -1,329,246
+     - +6.0
+     - first placement 327 iterations; incremental hit 300 locked
+       iterations (GPL-1010), then 319; controller logic over the strip
+   * - T14
+     - controller cone in a 35.2 x 61.4 um box from the first placement;
+       second repair_design (on stale parasitics)
+     - -826.7
+     - -16,565
+     - -15.0
+     - 315 (controller 370); incremental 253 and 350; 1,037 cells moved off
+       the partitions
+   * - T15
+     - parasitics estimated before the second repair
+     - -63.7
+     - -1,352
+     - -15.0
+     - as T14; 4,374 repeaters, 2,715 moved off
+   * - T16
+     - second repair cuts wires at 151 um
+     - -26.7
+     - -26.7
+     - -15.0
+     - as T14; 6,012 repeaters, 3,661 moved off; 36 slew misses
+   * - T17
+     - density 0.70 in the config; last repair_design with the 151 um cut
+     - -124.2
+     - -1,892
+     - -15.0
+     - 751 repeaters, 724 moved off
+   * - T18
+     - last repair_design on slew and capacitance only
+     - -26.7
+     - -26.7
+     - -15.0
+     - 36 repeaters, 12 moved off; 1 slew miss (351 ps)
+
+T18 at the other corners: setup +230.1 ps at FF on the same endpoint; hold
++21.5 ps at SS. The hold misses are the table's write data (``wd_in[2]``
+-15.0 ps, ``wd_in[4]`` -13.9 ps at FF): the controller's registers now sit
+beside the table, and the SRAM's view asks 58 ps of hold. The placement
+stage repairs setup only; the tree stage repairs hold. Of the controller's
+cone after repair (5,258 cells with its repeaters), 916 lie east of
+x = 40 um, median x 24 um: the repeaters of its links from the banks and
+the crossbar.
+
+.. image:: pictures/lce_top_place.png
+   :width: 600
+
+T18's endpoints under 30 ps of setup slack at SS, by start and end, with
+the positions of start and end in um:
+
+.. code-block:: text
+
+   -26.7 ps   1  u_core_reset_sync.rst_no -> g_port[*].u_port_reg.ready_q   (4,112) (693,15)
+     1.8 ps   3  u_xbar/slot_data[*] -> u_bank3/slot_data[*]                (539,86) (859,31)
+     5.7 ps   1  u_core_reset_sync.rst_no -> g_rst_pipe[*].rst_pipe_q       (4,112) (499,42)
+     7.7 ps   1  u_xbar/slot_lose_vld[*] -> u_bank0/slot_lose_vld[*]        (428,178) (93,245)
+     9.9 ps   5  u_bank3/rb_data[*] -> u_ctrl.u_cmd.answer_value_o[*]       (793,31) (25,110)
+    10.0 ps  10  u_bank2/rb_data[*] -> u_ctrl.u_cmd.answer_value_o[*]       (598,31) (32,161)
+    10.8 ps  16  u_bank2/rb_busy -> u_ctrl.u_cmd.answer_value_o[*]          (591,31) (5,161)
+    17.6 ps   5  u_xbar/coll_count[*] -> u_ctrl.u_status.count_q[*]         (430,62) (28,124)
+    23.2 ps   1  u_bank3/sum_mismatch[*] -> u_ctrl.g_sum_pipe[*]...         (793,245) (23,195)
+
+Every one of them is a single-cycle link along the strip, 375 to 850 um
+from start to end, now buffered at the repeater length; none is inside the
+controller. The worst is the core reset into port 7's ready copy: the copy's
+gate (``_11587_``, the reset with the sweep flag) sits beside the
+controller, then 14 repeaters carry it about 790 um to the south band,
+914 ps of the 1,081 ps. T11 named the RTL change that removes it (the copies may
+take the reset a cycle after the controller). The readback links
+(``rb_data``, ``rb_busy``, ``rb_ack`` into ``answer_value_o``) were T14's
+worst at -826.7 ps, on a repeater chain bunched at the bank's end; cut at
+151 um they pass by 10 ps. The summary pipeline registers of ``u_bank3``
+land beside the controller at x = 23 um, not midway, and their link from
+the bank passes by 23.2 ps.
+
+Not done: no run since T13 changed the first placement's density or the
+region's size, so 0.70 and the factor of three are the only values tried;
+the repeaters that ``clear_partitions`` moves to the partitions' edges form
+dense rows along the tops of ``u_bank1`` and the crossbar's sides (see the
+picture), which global routing has not yet judged; no tree, route or
+sign-off ran on this placement.
 
 The bank with in-place accumulators (R6)
 ----------------------------------------

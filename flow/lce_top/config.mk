@@ -35,5 +35,9 @@ export EAST_WIDTH    = 8.1
 
 # PLACEMENT
 # At 0.55 the first global placement diverged (GPL-0305) once the crossbar
-# became 111.9 x 153.4 um, its overflow held at 0.157 (run T4).
-export PLACE_DENSITY = 0.60
+# became 111.9 x 153.4 um, its overflow held at 0.157 (run T4). With the bank
+# 214.4 um tall it diverged at 0.60 too: overflow 0.199 at iteration 300, then
+# back up to 0.86 and stuck near 0.16 (run T12); at 0.70 it converges at
+# iteration 327 (T13). The density acts on the first placement only: the
+# incremental one targets a uniform density (GPL-0023).
+export PLACE_DENSITY = 0.70

@@ -70,8 +70,12 @@ region ring_out [list [$last xMax] [$core yMin] [$core xMax] [$core yMax]] \
 # over the whole strip (T13, -14.2 ns). So the whole controller, its registers
 # and the logic of their inputs, the table's inputs and the sequencer outputs,
 # is held from the first placement on, in a box beside the table sized from its
-# area. The per-bank summary pipeline and readback registers stay out, to land
-# along the strip between the controller and their bank.
+# area (T14). The registers alone in the full-height west end in the first
+# placement had diverged (GPL-0305, T9's trial); the cone in this box converges.
+# With their input logic in the region after the repair only, an unbuffered
+# wire cost -4.4 ns (T10); the wires are now repaired after the move. The
+# per-bank summary pipeline and readback registers stay out, to land along the
+# strip between the controller and their bank.
 proc controller_member { inst } {
   set name [$inst getName]
   if { [[$inst getMaster] isBlock] } {
@@ -151,7 +155,7 @@ proc cell_area { insts } {
 # cone's before repair: in T13 the controller's registers grew by 22% in
 # repair_design (342.7 to 418.5 um2), and the repeaters that it adds inside the
 # box join the region for the incremental placement, which then fills the box
-# to about half (uniform density, GPL-0023).
+# to 0.42 (uniform density, GPL-0023 in T14).
 set controller_spread 3.0
 proc controller_box { members } {
   set block [ord::get_db_block]
@@ -357,6 +361,16 @@ clear_partitions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
+clear_partitions
+detailed_placement
+
+# Moved to the partitions' edges, some repeaters drive longer wires than they
+# were sized for: 36 pins up to 540 ps of slew against 320 ps at SS (T16).
+# Only slew and capacitance are mended here: cutting the long wires as well
+# put 751 repeaters on the wires' straight lines, 724 of them on the
+# partitions, and setup fell from -26.7 to -124.2 ps (T17).
+estimate_parasitics -placement
+repair_design
 clear_partitions
 detailed_placement
 optimize_mirroring
