@@ -772,7 +772,8 @@ runs/reports/lce_top_place.txt (T18).
    only the 949 registers; their logic had none. Of the 6,707 cells of
    the controller's cone after repair (registers, their input logic and
    its repeaters), 4,568 lay east of x = 40 um, median x 89 um, 90% within
-   521 um; 2.49 m of half-perimeter wire (T14: 1.49 m). T13's worst path
+   521 um; 2.49 m of half-perimeter wire at the first legalisation (T14:
+   1.49 m). T13's worst path
    has stages of 2.9 and 4.0 ns (``wire3775``, ``_07966_``): its wires were
    repaired before that move.
 3. **Area budget.** The top has no shortage of room.
@@ -832,8 +833,9 @@ runs/reports/lce_top_place.txt (T18).
    drive more wire than they were sized for (T16: 36 pins up to 540 ps at
    SS against 320 ps). With the long-wire cut, a last repair_design put
    751 repeaters on the wires' straight lines, 724 of them on the
-   partitions, and setup fell to -124.2 ps (T17, stopped by hand in its
-   checks before writing its database; figures from its log). Slew and
+   partitions, and setup fell to -124.2 ps (T17; its session was stopped
+   in its checks, before it wrote its database, and its figures are from
+   its log). Slew and
    capacitance alone (T18): 36 repeaters, 12 moved off, setup unchanged,
    one pin left at 351 ps.
 
@@ -844,7 +846,7 @@ runs/reports/lce_top_place.txt (T18).
      - Change
      - WNS at SS (ps)
      - TNS (ps)
-     - Hold at FF (ps)
+     - Hold, worse of SS and FF (ps)
      - Placement behaviour
    * - T12
      - flow of T11, density 0.60
