@@ -1808,7 +1808,14 @@ module lce_tb;
 
   // ACCUMULATOR SWEEP
   // All 256 groups, 64 at a time on lines of their own. A first pass writes
-  // the group's line once in every slot; the second writes 1 to AccWordsMax
+  // the group's line once in every slot; a second writes one word of new
+  // data. A third writes in every bank one word, in a random half, equal to
+  // the first pass's, at least two cycles ahead of its mark (so it goes
+  // through the entry), and the mark word does too: every bank's entry takes
+  // exactly one update with eq2 true and the mismatch is not 0, so with the
+  // pass count at 2 the decision must be repeat (R22 rule 2), and an equality
+  // bit of any entry of any bank that is lost, inverted or read as unequal
+  // turns it into a reissue (R16, R17). The last pass writes 1 to AccWordsMax
   // words of random data in each bank, each in a random half, so that every
   // entry of every bank adds counts of varied size (up to about 5,600 changed
   // bits, every bit of the low 12 set and cleared). The table keeps the
@@ -1819,20 +1826,38 @@ module lce_tb;
   task automatic accum_sweep();
     int          start = core_cycle;
     longint      total = 0;
+    int          repeats = 0;
     logic [39:0] value;
     for (int b = 0; b < NumGroups / SweepGroups; b++) begin
       int groups [$];
       int prior [$];
-      int mark1 [SweepGroups];
+      int mark3 [SweepGroups];
       int lo = core_cycle + 4;
       plan_busy.delete();
       for (int n = 0; n < SweepGroups; n++) begin
-        plan_word_t ws [$];
+        plan_word_t          ws [$];
+        logic [WordBits-1:0] first [NumSlots];
+        int                  mark;
+        int                  last = rng.below(NumSlots);
         groups.push_back(b * SweepGroups + n);
         prior.push_back(decision_count[b * SweepGroups + n]);
-        for (int s = 0; s < NumSlots; s++) ws.push_back(plan_word(s, n, rng.word()));
+        for (int s = 0; s < NumSlots; s++) begin
+          first[s] = rng.word();
+          ws.push_back(plan_word(s, n, first[s]));
+        end
         plan_shuffle(ws);
-        mark1[n] = plan_pass(groups[n], lo, ws, 0);
+        mark = plan_pass(groups[n], lo, ws, 0);
+        ws.delete();
+        ws.push_back(plan_word(rng.below(NumSlots), n, rng.word()));
+        mark = plan_pass(groups[n], mark + 1, ws, 0);
+        ws.delete();
+        for (int k = 0; k < NumBanks; k++) begin
+          int s = 2 * k + rng.below(2);
+          ws.push_back(plan_word(s, n, first[s]));
+        end
+        plan_shuffle(ws);
+        ws.push_back(plan_word(last, n, first[last]));
+        mark3[n] = plan_pass(groups[n], mark + 1, ws, 2);
       end
       for (int n = 0; n < SweepGroups; n++) begin
         plan_word_t ws [$];
@@ -1841,16 +1866,20 @@ module lce_tb;
           for (int m = 0; m < count; m++) ws.push_back(plan_word(2 * k + rng.below(2), n, rng.word()));
         end
         plan_shuffle(ws);
-        void'(plan_pass(groups[n], mark1[n] + 1, ws, 0));
+        void'(plan_pass(groups[n], mark3[n] + 1, ws, 0));
       end
-      wait_groups(groups, prior, 2, 4000, "R10");
+      wait_groups(groups, prior, 4, 4000, "R10");
       foreach (groups[n]) begin
+        if (decision_history[groups[n]][prior[n] + 2] != DecRepeat)
+          fail("R22", $sformatf("group %0d: third pass repeats the first in every bank, decided %0d, expected repeat",
+                                groups[n], decision_history[groups[n]][prior[n] + 2]));
+        else repeats++;
         read_entry(groups[n], ExpDone, "R16", value);
         total += model.entry_mismatch[groups[n]];
       end
     end
-    note($sformatf("accumulator sweep: %0d groups, mean last mismatch %0d, %0d cycles", NumGroups,
-                   total / NumGroups, core_cycle - start));
+    note($sformatf("accumulator sweep: %0d groups, %0d repeats on eq2, mean last mismatch %0d, %0d cycles",
+                   NumGroups, repeats, total / NumGroups, core_cycle - start));
   endtask
 
   // VERDICT
