@@ -166,6 +166,17 @@ databases.
      - not run
      - 939.7 x 277.0 um
      - `Top placement on the taller bank (T12 to T18)`_
+   * - T19
+     - ``lce_top``
+     - clock tree of T18; global route of T18's placement
+     - -298.6 after the tree; -112.5 on global-route wires of the
+       placement
+     - -4,349 after the tree; -4,222 at global route
+     - +7.9 after the tree; -13.5 at global route (not repaired)
+     - 0 (16.2% of M2-M7 used)
+     - not run
+     - 939.7 x 277.0 um
+     - `Top clock tree and first global route (T19)`_
 
 Bank and crossbar placement
 ---------------------------
@@ -985,3 +996,36 @@ ROUTE_THREADS=8`` on the RTL of ``620edbf`` (accumulators) and ``9dca9dd``
 
 .. image:: pictures/lce_bank_place.png
    :width: 300
+
+
+Top clock tree and first global route (T19)
+-------------------------------------------
+
+``make lce_top-cts PARTITION_STAGE=5_cts`` and ``make lce_top-grt
+PARTITION_STAGE=5_cts`` on T18's placement, with the partitions' views of
+their clock-tree databases (the bank's of R6, the crossbar's of its tree
+rerun on the R5 placement). Report: runs/reports/lce_top_cts.txt; map:
+runs/pictures/lce_top_grt_congestion.png (no overflowed square to draw).
+
+1. **Clock tree.** The partitions hang on tree nets near the top's mean
+   register latency less their insertion delay (``u_bank0`` 603.6 ps for a
+   target of 630.5 ps, ``u_bank3`` 671.5 ps, ``u_xbar`` 647.8 ps for
+   638.4 ps). Setup skew 577.8 ps: the reset pipeline flop of ``u_bank0``
+   (1,111 ps) against the bank's clock pin (547 ps).
+2. **Timing after the tree and its repair.** Setup -298.6 ps (TNS
+   -4,349 ps), hold +7.9 ps. Worst: the readback request from the command
+   synchroniser (``u_req_sync.q_o``) into the enables of the per-bank
+   readback clock gates, which the tree builder cloned beside the banks
+   (-298.6, -273.4, -191.9 ps); the core reset into port 7's ready copy
+   (-221.8 ps, T18's only miss); bank readback data into
+   ``answer_value_o`` (-121.5 ps). Each is a one-cycle link across the
+   strip that the RTL has to register (the readback request per bank, the
+   ready copies' reset a cycle later); no RTL was changed after T18.
+3. **First global route of the top** (on the placement, not the tree): no
+   overflow, 16.2% of M2-M7 used (M2 40.1%, M6 11.4%), 1,732,332 um of
+   wire. Over ``u_bank1``, M6 carries 25 wires of 3,349 tracks (0.7%); the
+   bands above and below it carry 45% of M2 and 57% of M4. Setup -112.5 ps
+   and hold -13.5 ps on its wires, before any repair.
+4. Not run: the top's detailed route, GDS and ``signoff``; the bank's
+   detailed route held 25 to 27 GB of the machine's 47 GB through this
+   record.
