@@ -124,14 +124,15 @@ databases.
      - `Closing the crossbar (R6)`_
    * - R6
      - ``lce_bank``
-     - detailed route (running at this record)
-     - -6.7 placed, -71.0 after the tree, -63.8 at global route, -32.2
-       after its repair
-     - -247.9 placed, -261.7 after the tree, -464.2 after the repair
-     - +10.5 placed, +10.1 after the tree, -21.4 at global route, +3.6
-       after the repair
+     - sign-off run
+     - -6.7 placed, -71.0 after the tree, -32.2 after the global-route
+       repair, -133.0 at sign-off
+     - -247.9 placed, -261.7 after the tree, -464.2 after the repair,
+       -3,027 at sign-off
+     - +10.5 placed, +10.1 after the tree, +3.6 after the repair, +0.8 at
+       sign-off (FF)
      - 0
-     - not yet routed
+     - 33 router markers; 5 DRC hits, 5 LVS shorts
      - 184.7 x 214.4 um, 41% (45% placed)
      - `The bank with in-place accumulators (R6)`_
    * - T4, T5
@@ -993,6 +994,29 @@ ROUTE_THREADS=8`` on the RTL of ``620edbf`` (accumulators) and ``9dca9dd``
    GRT-0229 (a usage of 65,535 on one edge), so the repair is now followed
    by a whole route: no overflow, setup -32.2 ps (TNS -464.2 ps), hold
    +3.6 ps, 980 hold buffers.
+7. **Detailed route** (20 iterations, 8 threads, 1 h 51 min, 28.1 GB
+   peak): 35,784 markers after the first iteration, 2,815 after the third,
+   252 after the tenth, 33 at the twentieth (runs/reports/lce_bank_route.txt);
+   892,422 um of wire and 864,965 vias. On its extracted wires, read back
+   for each corner: setup -133.0 ps at SS, hold +0.8 ps at FF.
+8. **First whole sign-off run** (``make signoff-lce_bank SIGNOFF_JOBS=4
+   SIGNOFF_FLAGS=--record``, 31 minutes beside other runs,
+   runs/reports/lce_bank_signoff.txt): SIGNOFF FAIL, 21 checks passed
+   (bench, gate simulation, equivalence, RTL proof, coverage, mutants,
+   crossings, structure, grid, IR, power, parasitics, corners, sdc and
+   others). Failed, each now a row of ``signoff/pending``: routing (29 of
+   the 33 markers in one spot of the logic column, x 89 to 96 um, y 130 to
+   155 um, and 4 M4 spacings at SRAM ``rdata_o[0]`` pins), drc (4 M4 bends
+   and a V4 spacing at that spot), lvs (5 shorts at the markers), slack
+   (setup -133.0 ps at SS on 130 of 15,150 endpoints: the broadcast read
+   and the entries' adders, which placed within 7 ps), electrical (403
+   slew misses at SS) and clocks (port skew 90.4 ps against 55.6 ps; clock
+   slew 165 ps at TT behind the 264 small gates without a tree). The run
+   wrote its figures to runs/signoff.csv (``--record``). The post-route ECO
+   stage (``make lce_bank-eco``) has not run on this layout.
+
+.. image:: pictures/lce_bank_route.png
+   :width: 300
 
 .. image:: pictures/lce_bank_place.png
    :width: 300
