@@ -1053,3 +1053,18 @@ runs/pictures/lce_top_grt_congestion.png (no overflowed square to draw).
 4. Not run: the top's detailed route, GDS and ``signoff``; the bank's
    detailed route held 25 to 27 GB of the machine's 47 GB through this
    record.
+
+
+Crossbar ECO route (R7)
+-----------------------
+
+``make lce_xbar-eco THREADS=4 ROUTE_THREADS=6 ROUTE_ITERATIONS=20 -o
+build/lce_xbar/6_route.odb`` on the repair stage's database of R6
+(``6_eco_repair.odb``, repaired again with gate cloning off). The detailed
+route ended its first iteration after 27 min 45 s at 24.4 GB with
+3,911,950 markers, then reported ``checkConnectivity break`` on 1,449 nets
+(``north_data[172]`` through the hold buffer ``hold14609`` among them) and
+stopped with a segmentation fault; nothing was written. The repair stage
+removes the wires of the nets whose pins changed; the markers' count says
+that the router did not take up the remaining wires as routed. The cause
+is not yet found, and the crossbar's layout stays R5's.
