@@ -3,13 +3,26 @@ source flow/scripts/checks.tcl
 source flow/scripts/parasitics.tcl
 
 # POST-ROUTE REPAIR, SECOND ECO STAGE
-# The router keeps the wires it finds, routes the nets whose wires eco_repair.tcl removed
-# along their new guides, and repairs where its markers are, the violations left by
-# route.tcl's capped iterations among them.
+# The repaired database is routed again along its guides.
 read_db $build/6_eco_repair.odb
 set ::clock_tree_built 1
 load_constraints
 set_routing_layers -signal M2-M5 -clock M4-M5
+
+# The router does not take up the wires that stay: on the crossbar's repaired database
+# its first iteration ended with 3,911,950 markers against 35,784 for the bank's route
+# from guides alone, then stopped on connectivity breaks (runs R6, R7). Every signal
+# wire is therefore removed and each net routed again along its guide, the new ones
+# from eco_repair.tcl's incremental global route ('signoff help closing': destroying
+# every wire and keeping the guides left slack within 7 ps).
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+utl::info FLW 704 "wires of $removed nets removed; every net is routed along its guide"
 
 detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 write_db $build/6_eco.odb

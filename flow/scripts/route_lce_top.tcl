@@ -17,9 +17,25 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The first pass leaves the repair at global route out: the top misses setup
-# by hundreds of ps for reasons of floorplan and RTL (run T5), which no repair
-# here changes, and the partitions' repair at this stage ran for over an hour.
+# REPAIR AT GLOBAL ROUTE
+# The tree stage repairs on placement estimates. On the routed wires the first
+# top route read hold -80.9 ps at FF (TNS -32,311 ps) and setup -180.4 ps at SS
+# (run T20): hold into the partitions' inputs, whose views ask up to 179 ps of
+# hold, and the ring node's scan paths. The repair runs on the first route's
+# parasitics; its repeaters leave the partitions before legalising, and the
+# changed nets are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) } message] } {
+  puts "hold repair stopped: $message"
+}
+clear_partitions
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/6_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 5
 report_tns -max
 report_tns -min
@@ -43,7 +59,18 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # REPORTS
+# extract_parasitics annotates no driver in the session itself (the partitions'
+# route stage, run R6), so its SPEF is written and read back for each corner.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_final.spef
+}
+read_constraints
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_parasitic_annotation
 report_checks -path_delay max -group_path_count 5
 report_checks -path_delay min -group_path_count 5
 report_worst_slack -max
