@@ -1,0 +1,345 @@
+"""Scan chains of a gate netlist, traced from each scan_out back to its scan_in.
+
+    python3 scripts/chain_trace.py NETLIST OUTDIR
+
+Writes, for the chain flush bench (tb/lce_chain_flush_tb.sv) and its report:
+  chains.tsv       one line a chain: index, status, length in flops, inversions, cells between flops, note
+  flops.tsv        one line a probed flop: chain, position from scan_in (1 is nearest), instance
+  chain_params.svh the bench's sizes
+  chain_dut.svh    the netlist's top, its probes and the traced chain table
+Exit 0 when every statement was read and at least one chain exists, whatever the chains' state
+(a broken chain is written as broken, and the bench and the report fail on it); exit 2 otherwise.
+"""
+import re
+import sys
+
+# The flow's own chain rules (flow/scripts/place.tcl, SCAN CHAINS): SI of each SDFH takes the
+# previous flop's QN, or scan_in[k] for the first; scan_out[k] takes the last QN. Repair may put
+# buffers (hold, port and fanout repair) or inverter pairs between them; every other cell breaks
+# the chain.
+BUFFER = re.compile(r"^(BUFx|HB\dx)")       # ASAP7 buffers and hold buffers: A to Y
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")  # ASAP7 inverters: A to Y
+SCAN_FLOP = re.compile(r"^SDF[HL]x")        # scan flops: SI to QN, inverting (SDFH has only QN)
+# Output pins of the ASAP7 cell models and the SRAM macro models (platform Verilog, tb/models)
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+# Flush margin over the longest chain, in cycles: a few 32-bit marker periods of the bench's body
+DEPTH_MARGIN = 64
+
+TOKEN = re.compile(r"""\s*(?:
+    (?P<comment>//[^\n]*|/\*.*?\*/)
+  | (?P<escaped>\\\S+)
+  | (?P<number>\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+)
+  | (?P<name>[A-Za-z_][\w$]*)
+  | (?P<punct>[()\[\]{},;.:=#@])
+  | (?P<bad>\S))""", re.S | re.X)
+
+
+class ParseError(Exception):
+    pass
+
+
+def tokens(text):
+    for m in TOKEN.finditer(text):
+        kind = m.lastgroup
+        if kind == "comment":
+            continue
+        if kind == "bad":
+            raise ParseError(f"unreadable character {m.group(kind)!r} at offset {m.start(kind)}")
+        value = m.group(kind)
+        if kind == "escaped":
+            # \name is the same net as name when name is a plain identifier
+            plain = value[1:]
+            value = plain if re.fullmatch(r"[A-Za-z_][\w$]*", plain) else value
+        yield value
+
+
+class Stream:
+    def __init__(self, text):
+        self.items = list(tokens(text))
+        self.at = 0
+
+    def peek(self):
+        return self.items[self.at] if self.at < len(self.items) else None
+
+    def take(self, expected=None):
+        value = self.peek()
+        if value is None or (expected is not None and value != expected):
+            raise ParseError(f"expected {expected or 'a token'}, found {value!r} at token {self.at}")
+        self.at += 1
+        return value
+
+
+def net_expr(s):
+    """One connection: a net, a bit of a net, a constant, a concatenation or nothing."""
+    if s.peek() == ")":
+        return []
+    if s.peek() == "{":
+        s.take("{")
+        bits = []
+        while True:
+            bits += net_expr(s)
+            if s.peek() == ",":
+                s.take(",")
+                continue
+            s.take("}")
+            return bits
+    name = s.take()
+    if s.peek() == "[":
+        s.take("[")
+        index = s.take()
+        if s.peek() == ":":
+            raise ParseError(f"part select of {name} is not read")
+        s.take("]")
+        name = f"{name}[{index}]"
+    return [name]
+
+
+def parse(path):
+    s = Stream(open(path).read())
+    s.take("module")
+    top = s.take()
+    s.take("(")
+    while s.take() != ")":
+        pass
+    s.take(";")
+    ports = {}   # name: (direction, bit indices or None)
+    insts = []   # (cell, name, {pin: [nets]})
+    while True:
+        word = s.take()
+        if word == "endmodule":
+            break
+        if word in ("input", "output", "inout", "wire"):
+            bits = None
+            if s.peek() == "[":
+                s.take("[")
+                high = int(s.take())
+                s.take(":")
+                low = int(s.take())
+                s.take("]")
+                bits = list(range(min(low, high), max(low, high) + 1))
+            names = [s.take()]
+            while s.peek() == ",":
+                s.take(",")
+                names.append(s.take())
+            s.take(";")
+            if word != "wire":
+                for n in names:
+                    ports[n] = (word, bits)
+            continue
+        if word in ("assign", "reg", "always", "initial", "generate", "module", "supply0", "supply1"):
+            raise ParseError(f"statement '{word}' is not read (token {s.at})")
+        cell, name = word, s.take()
+        s.take("(")
+        pins = {}
+        while s.peek() != ")":
+            s.take(".")
+            pin = s.take()
+            s.take("(")
+            pins[pin] = net_expr(s)
+            s.take(")")
+            if s.peek() == ",":
+                s.take(",")
+        s.take(")")
+        s.take(";")
+        insts.append((cell, name, pins))
+    if s.peek() is not None:
+        raise ParseError(f"text after endmodule: {s.peek()!r}")
+    return top, ports, insts
+
+
+def port_bits(ports, name):
+    if name not in ports:
+        return []
+    bits = ports[name][1]
+    return [name] if bits is None else [f"{name}[{i}]" for i in bits]
+
+
+def main():
+    netlist, outdir = sys.argv[1], sys.argv[2]
+    try:
+        top, ports, insts = parse(netlist)
+    except (ParseError, ValueError) as err:
+        print(f"chain_trace: FAIL: {netlist}: {err}")
+        return 2
+
+    driver = {}   # net: (cell, inst, pin)
+    shorted = set()
+    loads = {}    # net: [(cell, inst, pin)]
+    by_name = {}
+    for cell, name, pins in insts:
+        by_name[name] = (cell, pins)
+        for pin, nets in pins.items():
+            for net in nets:
+                if pin in OUTPUTS:
+                    if net in driver:
+                        shorted.add(net)
+                    driver[net] = (cell, name, pin)
+                else:
+                    loads.setdefault(net, []).append((cell, name, pin))
+    scan_in = port_bits(ports, "scan_in")
+    scan_out = port_bits(ports, "scan_out")
+    inputs = {b for n, (d, _) in ports.items() if d == "input" for b in port_bits(ports, n)}
+    flops = sorted(name for cell, name, _ in insts if SCAN_FLOP.match(cell))
+    if not scan_in or len(scan_in) != len(scan_out):
+        print(f"chain_trace: FAIL: {len(scan_in)} scan_in and {len(scan_out)} scan_out bits in {top}")
+        return 2
+
+    def single(pins, pin):
+        nets = pins.get(pin, [])
+        return nets[0] if len(nets) == 1 else None
+
+    def backward(k):
+        """scan_out[k] back to a scan_in: flops from scan_out, inversions, cells, note."""
+        net, chain, inversions, cells, seen = scan_out[k], [], 0, 0, set()
+        while True:
+            if net in scan_in:
+                note = "" if net == scan_in[k] else f"starts at {net}"
+                return chain, inversions, cells, note
+            if net in seen:
+                return chain, inversions, cells, f"loop at net {net}"
+            seen.add(net)
+            where = f"SI of {chain[-1]} comes from" if chain else f"{scan_out[k]} comes from"
+            if net in inputs:
+                return chain, inversions, cells, f"{where} input port {net}"
+            if net in shorted:
+                return chain, inversions, cells, f"{where} net {net}, which has more than one driver"
+            if net not in driver:
+                return chain, inversions, cells, f"{where} net {net}, which no cell drives"
+            cell, name, pin = driver[net]
+            pins = by_name[name][1]
+            if SCAN_FLOP.match(cell) and pin == "QN":
+                chain.append(name)
+                inversions += 1
+                net = single(pins, "SI")
+            elif BUFFER.match(cell) or INVERTER.match(cell):
+                cells += 1
+                inversions += 1 if INVERTER.match(cell) else 0
+                net = single(pins, "A")
+            else:
+                return chain, inversions, cells, f"{where} net {net}, driven by {cell} {name}.{pin}"
+            if net is None:
+                return chain, inversions, cells, f"{cell} {name} has no single input net"
+
+    def forward(k):
+        """scan_in[k] forward while each link leads to exactly one SI: [(flop, inversions to its QN)]."""
+        net, inversions, chain, seen = scan_in[k], 0, [], set()
+        while True:
+            # Breadth-first through buffers and inverters to the nearest SI pins or scan_out
+            level, found = [(net, inversions)], []
+            for _ in range(64):
+                found = [(n, inv, c, i, p) for n, inv in level for c, i, p in loads.get(n, [])
+                         if p == "SI" and SCAN_FLOP.match(c)]
+                found += [(n, inv, "port", n, "") for n, inv in level if n in scan_out]
+                if found:
+                    break
+                level = [(by_name[i][1]["Y"][0], inv + (1 if INVERTER.match(c) else 0))
+                         for n, inv in level for c, i, p in loads.get(n, [])
+                         if p == "A" and (BUFFER.match(c) or INVERTER.match(c)) and by_name[i][1].get("Y")]
+                if not level:
+                    break
+            flops_found = [f for f in found if f[2] != "port"]
+            if len(flops_found) != 1 or flops_found[0][3] in seen:
+                return chain
+            _, inversions, _, name, _ = flops_found[0]
+            seen.add(name)
+            inversions += 1
+            chain.append((name, inversions))
+            net = single(by_name[name][1], "QN")
+            if net is None:
+                return chain
+
+    rows, probes, on_chain = [], [], {}
+    for k in range(len(scan_in)):
+        chain, inversions, cells, note = backward(k)
+        shared = [f for f in chain if f in on_chain]
+        if shared and not note:
+            note = f"{shared[0]} also on chain {on_chain[shared[0]]}"
+        for f in chain:
+            on_chain.setdefault(f, k)
+        if not note:
+            order = list(reversed(chain))
+            # Inversions from scan_in to each flop's QN, counted along the traced path
+            ahead = dict(forward(k))
+            cumulative = [ahead.get(f) for f in order]
+            if None in cumulative:
+                note = "scan_out reaches the flops, but the walk from scan_in does not"
+            else:
+                probes.append((k, list(zip(order, cumulative))))
+                rows.append((k, "ok", len(chain), inversions, cells, f"{scan_in[k]} to {scan_out[k]}"))
+                continue
+        segment = forward(k)
+        for f, _ in segment:
+            on_chain.setdefault(f, k)
+        probes.append((k, segment))
+        after = f"after {segment[-1][0]} (position {len(segment)} from {scan_in[k]})" if segment else f"at {scan_in[k]}"
+        near = f"; {len(chain)} flops traced back from {scan_out[k]}" if chain else ""
+        rows.append((k, "broken", len(segment), "-", "-", f"breaks {after}: {note}{near}"))
+
+    loose = [f for f in flops if f not in on_chain]
+    longest = max([len(c) for _, c in probes] + [len(backward(k)[0]) for k in range(len(scan_in))])
+    depth = longest + DEPTH_MARGIN
+
+    with open(f"{outdir}/chains.tsv", "w") as out:
+        out.write("chain\tstatus\tflops\tinversions\tcells\tnote\n")
+        for row in rows:
+            out.write("\t".join(str(v) for v in row) + "\n")
+        out.write(f"# {top}: {len(flops)} scan flops, {len(flops) - len(loose)} on chains, {len(loose)} on none"
+                  + (f" ({', '.join(loose[:3])})" if loose else "") + "\n")
+    with open(f"{outdir}/flops.tsv", "w") as out:
+        for k, segment in probes:
+            for i, (name, _) in enumerate(segment, 1):
+                out.write(f"{k}\t{i}\t{name}\n")
+
+    def ref(name):
+        return name + " " if name.startswith("\\") else name
+
+    total = sum(len(seg) for _, seg in probes)
+    with open(f"{outdir}/chain_params.svh", "w") as out:
+        out.write(f"// Generated by scripts/chain_trace.py from {netlist}; do not edit.\n")
+        out.write(f"localparam int Chains = {len(scan_in)};\n")
+        out.write(f"localparam int Depth = {depth};  // longest traced chain {longest} flops + {DEPTH_MARGIN}\n")
+        out.write(f"localparam int ProbeCount = {max(total, 1)};\n")
+        out.write(f"localparam bit HasTestMode = {int('test_mode' in ports)};\n")
+    with open(f"{outdir}/chain_dut.svh", "w") as out:
+        out.write(f"// Generated by scripts/chain_trace.py from {netlist}; do not edit.\n")
+        conns = []
+        for name, (direction, _) in sorted(ports.items()):
+            if name in ("clk", "scan_en", "test_mode", "scan_in", "scan_out"):
+                conns.append(f"    .{name} ({name})")
+            elif direction == "input":
+                conns.append(f"    .{name} ('0)")   # functional inputs held low through the flush
+            else:
+                conns.append(f"    .{name} ()")
+        out.write(f"{top} dut (\n" + ",\n".join(conns) + "\n);\n\n")
+        out.write(f"wire [ProbeCount-1:0] probe_qn;\n")
+        out.write(f"bit [ProbeCount-1:0] probe_inv;\n")
+        index = 0
+        table = []
+        for k, segment in probes:
+            table.append((k, index, len(segment)))
+            for name, inv in segment:
+                out.write(f"assign probe_qn[{index}] = dut.{ref(name)}.QN;\n")
+                index += 1
+        out.write("\ntask automatic load_map();\n")
+        for k, first, count in table:
+            row = next(r for r in rows if r[0] == k)
+            length = row[2] if row[1] == "ok" else -1
+            parity = row[3] % 2 if row[1] == "ok" else 0
+            out.write(f"  traced_len[{k}] = {length}; traced_inv[{k}] = {parity}; "
+                      f"probe_first[{k}] = {first}; probe_count[{k}] = {count};\n")
+        index = 0
+        for k, segment in probes:
+            for name, inv in segment:
+                if inv % 2:
+                    out.write(f"  probe_inv[{index}] = 1;\n")
+                index += 1
+        out.write("endtask\n")
+
+    for row in rows:
+        print("\t".join(str(v) for v in row))
+    print(f"{top}: {len(scan_in)} chains, {len(flops)} scan flops, {len(loose)} on no chain")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
