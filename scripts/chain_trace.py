@@ -221,62 +221,58 @@ def main():
                 return chain, inversions, cells, f"{cell} {name} has no single input net"
 
     def forward(k):
-        """scan_in[k] forward while each link leads to exactly one SI: [(flop, inversions to its QN)]."""
+        """scan_in[k] forward, each link's buffer tree reaching exactly one SI, and scan_out[k]
+        after the last flop: ([(flop, inversions to its QN)], None, or why the walk stopped)."""
         net, inversions, chain, seen = scan_in[k], 0, [], set()
         while True:
-            # Breadth-first through buffers and inverters to the nearest SI pins or scan_out
+            # Every SI and scan_out bit that the net reaches through buffers and inverters
             level, found = [(net, inversions)], []
             for _ in range(64):
-                found = [(n, inv, c, i, p) for n, inv in level for c, i, p in loads.get(n, [])
-                         if p == "SI" and SCAN_FLOP.match(c)]
-                found += [(n, inv, "port", n, "") for n, inv in level if n in scan_out]
-                if found:
-                    break
+                found += [(inv, i) for n, inv in level for c, i, p in loads.get(n, [])
+                          if p == "SI" and SCAN_FLOP.match(c)]
+                found += [(inv, n) for n, inv in level if n in scan_out]
                 level = [(by_name[i][1]["Y"][0], inv + (1 if INVERTER.match(c) else 0))
                          for n, inv in level for c, i, p in loads.get(n, [])
                          if p == "A" and (BUFFER.match(c) or INVERTER.match(c)) and by_name[i][1].get("Y")]
                 if not level:
                     break
-            flops_found = [f for f in found if f[2] != "port"]
-            if len(flops_found) != 1 or flops_found[0][3] in seen:
-                return chain
-            _, inversions, _, name, _ = flops_found[0]
+            here = chain[-1][0] if chain else scan_in[k]
+            if len(found) != 1:
+                reached = f" ({', '.join(f for _, f in found[:3])})" if found else ""
+                return chain, f"{here} reaches {len(found)} scan inputs{reached}"
+            inversions, name = found[0]
+            if name in scan_out:
+                return chain, None if name == scan_out[k] else f"{here} reaches {name}"
+            if name in seen:
+                return chain, f"{here} reaches {name} again"
             seen.add(name)
             inversions += 1
             chain.append((name, inversions))
             net = single(by_name[name][1], "QN")
             if net is None:
-                return chain
+                return chain, f"{name} has no single QN net"
 
+    # A chain is whole when the walk back from scan_out and the walk on from scan_in meet the
+    # same flops in the same order; a broken one is probed as far as the walk from scan_in goes.
     rows, probes, on_chain = [], [], {}
     for k in range(len(scan_in)):
-        chain, inversions, cells, note = backward(k)
+        chain, inversions, cells, back = backward(k)
+        segment, on = forward(k)
         shared = [f for f in chain if f in on_chain]
-        if shared and not note:
-            note = f"{shared[0]} also on chain {on_chain[shared[0]]}"
-        for f in chain:
-            on_chain.setdefault(f, k)
-        if not note:
-            order = list(reversed(chain))
-            # Inversions from scan_in to each flop's QN, counted along the traced path
-            ahead = dict(forward(k))
-            cumulative = [ahead.get(f) for f in order]
-            if None in cumulative:
-                note = "scan_out reaches the flops, but the walk from scan_in does not"
-            else:
-                probes.append((k, list(zip(order, cumulative))))
-                rows.append((k, "ok", len(chain), inversions, cells, f"{scan_in[k]} to {scan_out[k]}"))
-                continue
-        segment = forward(k)
-        for f, _ in segment:
+        if shared and not back:
+            back = f"{shared[0]} also on chain {on_chain[shared[0]]}"
+        for f in chain + [f for f, _ in segment]:
             on_chain.setdefault(f, k)
         probes.append((k, segment))
+        if not back and not on and [f for f, _ in segment] == chain[::-1]:
+            rows.append((k, "ok", len(chain), inversions, cells, f"{scan_in[k]} to {scan_out[k]}"))
+            continue
         after = f"after {segment[-1][0]} (position {len(segment)} from {scan_in[k]})" if segment else f"at {scan_in[k]}"
-        near = f"; {len(chain)} flops traced back from {scan_out[k]}" if chain else ""
-        rows.append((k, "broken", len(segment), "-", "-", f"breaks {after}: {note}{near}"))
+        notes = [on or "", f"back from {scan_out[k]} {len(chain)} flops" + (f", {back}" if back else "")]
+        rows.append((k, "broken", len(segment), "-", "-", f"breaks {after}: " + "; ".join(n for n in notes if n)))
 
     loose = [f for f in flops if f not in on_chain]
-    longest = max([len(c) for _, c in probes] + [len(backward(k)[0]) for k in range(len(scan_in))])
+    longest = max(max(len(c) for _, c in probes), max(len(backward(k)[0]) for k in range(len(scan_in))))
     depth = longest + DEPTH_MARGIN
 
     with open(f"{outdir}/chains.tsv", "w") as out:
