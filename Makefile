@@ -11,13 +11,15 @@ include flow/flat.mk
 LEVELS := lce_bank lce_xbar lce_top
 
 .PHONY: help lock bench coverage mutants latency early early-lce_bank early-lce_xbar early-lce_top \
-	check-floorplan check-floorplan-all selftest selftest-top ci place signoff signoff-lce_bank signoff-lce_xbar \
+	check-floorplan check-floorplan-all selftest selftest-top chain-flush chain-flush-lce_bank chain-flush-lce_xbar \
+	selftest-chain-flush ci place signoff signoff-lce_bank signoff-lce_xbar \
 	signoff-lce_top clean
 
 help:
 	@echo "make ci          what CI runs: lock, bench, mutants, bank placement, early sign-off, floorplan checks"
 	@echo "make bench       signoff bench runs on the RTL"
 	@echo "make latency     compare latency of every port-bank pair (runs/latency_pairs.txt)"
+	@echo "make chain-flush scan chain flush of the partitions' routed netlists (-j2: both at once)"
 	@echo "make place       every level through placement"
 	@echo "make signoff     every level and every check (hours)"
 
@@ -70,6 +72,18 @@ selftest:
 
 selftest-top: build/lce_top/4_place.odb
 	scripts/selftest_top.sh
+
+# Scan shift of each partition's routed netlist on the cell models. Not in ci: the bank takes
+# 229 s and the crossbar 95 s (runs CF1, CF2), the self-test 97 s (CF3). The netlists are read
+# as they stand, not made: as prerequisites, a missing one would start the route. The script
+# fails on a missing netlist.
+chain-flush: chain-flush-lce_bank chain-flush-lce_xbar
+
+chain-flush-lce_bank chain-flush-lce_xbar: chain-flush-%:
+	scripts/chain_flush.sh $* build/$*/6_final.v
+
+selftest-chain-flush:
+	scripts/selftest_chain_flush.sh build/lce_xbar/6_final.v
 
 ci: lock bench coverage mutants lce_bank-place early check-floorplan selftest
 	@echo "ci: 8 passed, 0 failed"
