@@ -74,7 +74,7 @@ selftest-top: build/lce_top/4_place.odb
 	scripts/selftest_top.sh
 
 # Scan shift of each partition's routed netlist on the cell models. Not in ci: the bank takes
-# 229 s and the crossbar 95 s (runs CF1, CF2), the self-test 97 s (CF3). The netlists are read
+# 253 s beside the crossbar's 90 s (runs CF1, CF2), the self-test 99 s (CF3). The netlists are read
 # as they stand, not made: as prerequisites, a missing one would start the route. The script
 # fails on a missing netlist.
 chain-flush: chain-flush-lce_bank chain-flush-lce_xbar

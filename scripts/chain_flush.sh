@@ -8,7 +8,7 @@ set -uo pipefail
 level=${1:?LEVEL}
 netlist=${2:?NETLIST}
 work=${CHAIN_FLUSH_WORK:-build/chain_flush/$level}
-# Four times the bank's flush, the longer one (229 s, 2,685 cycles, run CF1 in Runs)
+# Four times the bank's flush alone, the longer one (229 s, 2,685 cycles; Runs, Chain flush)
 limit=${CHAIN_FLUSH_TIMEOUT:-900}
 
 fail() {

@@ -6,7 +6,7 @@
 #   no_chain  scan_out renamed, so no chain is found
 #   unread    one statement the trace does not read
 #   missing   no netlist at all
-# The crossbar is the smaller partition (95 s a flush, 8 chains of 567 to 568 flops, run CF2);
+# The crossbar is the smaller partition (90 s a flush, 8 chains of 567 to 568 flops, run CF2);
 # the two simulations run side by side, on two threads.
 set -uo pipefail
 good=${1:-build/lce_xbar/6_final.v}
