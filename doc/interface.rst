@@ -534,9 +534,31 @@ limit[15:8], count[7:0]}. The controller is its only writer.
 
 Each bank's ``rb_copy``, ``rb_half``, ``rb_line`` and ``rb_word`` come from
 a register of its own in the controller, loaded on the edge that raises that
-bank's ``rb_req`` from the bank's own copy of the command argument, which is
-taken with the command. The fields are held while ``rb_req`` is
-high (section 3) and keep their value until the next readback of that bank.
+bank's ``rb_req`` from the bank's own copy of the command's op and argument,
+which is taken one cycle after the command's own copy. The fields are held
+while ``rb_req`` is high (section 3) and keep their value until the next
+readback of that bank.
+
+Core-side latency of a ring command, counting the cycle in which the
+synchronised request starts the command as cycle ``s``; the acknowledge then
+crosses to the ring domain (R29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``rb_req`` at the bank
+     - Acknowledge high from cycle
+   * - write pass limit, read oscillation log, read status
+     - none
+     - ``s`` + 2
+   * - read group entry
+     - none
+     - two cycles after its table read (R27), ``s`` + 3 at the earliest
+   * - shadow readback
+     - ``s`` + 3
+     - ``a`` + 1, where ``a`` is the cycle of the bank's ``rb_ack`` (R19);
+       ``s`` + 7 when the bank's first cycle is idle
 
 6. Control ring
 ---------------

@@ -1,4 +1,16 @@
 // Core side of the ring handshake: takes a command, executes it and holds the answer.
+//
+// Stages, as the cycle in which each register holds its value, counted from
+// the cycle s in which the synchronised request starts the command (start):
+//   s+1  op_q, arg_q, run_q; each bank's start copy rb_start_q
+//   s+2  each bank's copy of the op and argument and its rb_taken_q
+//   s+3  a readback's rb_req and fields at the bank, one cycle
+//   f    finish: s+1 for a limit write, status or log read; for an entry
+//        read, the cycle in which the table's data arrives or the busy
+//        bound ends; for a readback, the cycle a of its bank's rb_ack
+//   f+1  ack_q and the answer register
+// Latency from start to ack_q: 2 cycles for a limit write, status or log
+// read; a - s + 1 for a readback, 7 when the bank's first cycle is idle.
 module lce_ctrl_cmd
   import lce_pkg::*;
 (
@@ -126,16 +138,26 @@ module lce_ctrl_cmd
 
   // READBACK REGISTERS
   // Each bank's request and fields start at flip-flops that can sit beside the
-  // bank. They come from the bank's own copies of the op and argument, taken
-  // with op_q and arg_q, and of the start, and the request is decoded from
-  // them there, so that op_q and arg_q drive only the controller's own logic.
-  // The synthesis script keeps the start copies apart. The fields hold until
-  // the bank's next readback.
+  // bank, and every link into them from the controller ends at a D input with
+  // a full cycle, so that no enable crosses the strip into a clock gate that
+  // the tree builder clones beside the bank:
+  //   s+1  rb_start_q, the bank's copy of start, the only one that crosses;
+  //   s+2  rb_op_q and rb_arg_q from op_i and arg_i, their gate enabled by
+  //        rb_start_q; rb_taken_q marks the copy as new;
+  //   s+3  req_q and the fields, decoded from the copy and rb_taken_q.
+  // op_i and arg_i still hold in cycle s+1: the ring node changes them only
+  // when it accepts a new command, which waits until its request has fallen
+  // and the acknowledge has fallen again in the ring domain (Interface and
+  // function, section 6, R29), and ack_q rises at s+2 at the earliest. The
+  // copy is taken for every command, as op_q is. The synthesis script keeps
+  // the start and taken copies apart. The fields hold until the bank's next
+  // readback.
   for (genvar b = 0; b < NumBanks; b++) begin : g_readback
+    logic                rb_start_q;
     logic                rb_arg_clk;
     ring_op_e            rb_op_q;
     logic [13:0]         rb_arg_q;          // {bank, copy, half, word, line}
-    logic                rb_start_q;
+    logic                rb_taken_q;
     logic                rb_clk;
     logic                req_q;
     logic [1:0]          copy_q;
@@ -143,9 +165,17 @@ module lce_ctrl_cmd
     logic [LineBits-1:0] line_q;
     logic [2:0]          word_q;
 
+    // start is low from the second cycle of a reset on, rb_start_q from the
+    // third and rb_taken_q from the fourth, and req_q is reset, so none of
+    // the copies needs a reset of its own.
+    always_ff @(posedge clk_i) begin
+      rb_start_q <= start;
+      rb_taken_q <= rb_start_q;
+    end
+
     lce_clock_gate u_rb_arg_gate (
       .clk_i     (clk_i),
-      .en_i      (start),
+      .en_i      (rb_start_q),
       .test_en_i (scan_en_i),
       .clk_o     (rb_arg_clk)
     );
@@ -155,13 +185,7 @@ module lce_ctrl_cmd
       rb_arg_q <= {arg_i[15:8], arg_i[LineBits-1:0]};
     end
 
-    // start is low from the second cycle of a reset on, so the copy needs no
-    // reset of its own.
-    always_ff @(posedge clk_i) begin
-      rb_start_q <= start;
-    end
-
-    assign rb_load[b] = rb_start_q & (rb_op_q == OpRdBack) & (rb_arg_q[13:12] == 2'(b));
+    assign rb_load[b] = rb_taken_q & (rb_op_q == OpRdBack) & (rb_arg_q[13:12] == 2'(b));
 
     always_ff @(posedge clk_i) begin
       if (!rst_ni) begin

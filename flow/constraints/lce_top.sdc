@@ -118,8 +118,8 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_first
 # RING TO CORE
 # The request enters the core's two-flop synchroniser; the op and argument are
 # held while it is high and copied only after it is synchronised, into op_q
-# and arg_q and into each bank's readback copies. Bounded by one functional clk
-# period, no hold check. Registers that drive a module output carry the
+# and arg_q and, a cycle later, into each bank's readback copies. Bounded by
+# one functional clk period, no hold check. Registers that drive a module output carry the
 # output's name in the netlist.
 set ring_request [get_cells u_ring_node.req_o*]
 set ring_fields  [get_cells {u_ring_node.op_o* u_ring_node.arg_o*}]

@@ -10,5 +10,7 @@ foreach partition $::env(SYNTH_BLACKBOXES) {
 # The reset pipeline has one register per partition, ready one copy beside
 # each port and one in the controller, and the readback start one copy per
 # bank, each set with the same input; opt_merge would fold each set into one
-# register that cannot sit near all its loads.
-setattr -set keep 1 */c:*rst_pipe_q */c:*ready_q */c:*rb_start_q %u
+# register that cannot sit near all its loads. Each bank's second start copy
+# (rb_taken_q) follows its own first, and the four would fold as soon as
+# those do, so it is kept too.
+setattr -set keep 1 */c:*rst_pipe_q */c:*ready_q */c:*rb_start_q */c:*rb_taken_q %u
