@@ -238,7 +238,9 @@ whole cycle. In run T9 the longest port half is ``u_bank3``'s summary to its
 register, about 550 um, inside the 650 um allowance, so the partitions' port
 delays stay as derived above. The readback fields start at registers beside
 their bank. The readback answers (``rb_ack``, ``rb_busy``, ``rb_data``) still
-cross the whole strip in one cycle.
+cross the whole strip in one cycle, but into a register set of their own in
+the controller with no logic before it, so the top's 755 ps of the link are
+wire alone.
 
 In scan shift (10 ns) the chain ends connect to the top's pins, whose budget
 is 4,000 ps: ``scan_in`` and ``scan_out`` get 4,000 ps plus T, 4,430 ps at the

@@ -537,7 +537,9 @@ a register of its own in the controller, loaded on the edge that raises that
 bank's ``rb_req`` from the bank's own copy of the command's op and argument,
 which is taken one cycle after the command's own copy. The fields are held
 while ``rb_req`` is high (section 3) and keep their value until the next
-readback of that bank.
+readback of that bank. The controller registers each bank's ``rb_ack``,
+``rb_busy`` and ``rb_data`` as they arrive, one set per bank, and takes the
+answer from that set in the next cycle.
 
 Core-side latency of a ring command, counting the cycle in which the
 synchronised request starts the command as cycle ``s``; the acknowledge then
@@ -557,8 +559,8 @@ crosses to the ring domain (R29):
      - two cycles after its table read (R27), ``s`` + 3 at the earliest
    * - shadow readback
      - ``s`` + 3
-     - ``a`` + 1, where ``a`` is the cycle of the bank's ``rb_ack`` (R19);
-       ``s`` + 7 when the bank's first cycle is idle
+     - ``a`` + 2, where ``a`` is the cycle of the bank's ``rb_ack`` (R19);
+       ``s`` + 8 when the bank's first cycle is idle
 
 6. Control ring
 ---------------

@@ -46,6 +46,15 @@ time for the controller's logic in the same cycle. Every one of the
 so the compare latency is equal for all of them by construction, and the
 latency bench measures it for each pair.
 
+Ring commands are outside the pipeline table: the four-phase handshake
+waits for each answer. A shadow readback crosses the strip twice, and each
+crossing has a register stage of its own at its far end: the request is
+decoded beside the bank from its own copies of the start, op and argument,
+and each bank's answer is registered in the controller before the bank
+select. This adds two cycles to a readback, whose acknowledge rises 8
+cycles after the command starts when the bank's first cycle is idle
+(Interface and function, section 5).
+
 2. Clocks and reset
 -------------------
 

@@ -7,10 +7,11 @@
 //   s+3  a readback's rb_req and fields at the bank, one cycle
 //   f    finish: s+1 for a limit write, status or log read; for an entry
 //        read, the cycle in which the table's data arrives or the busy
-//        bound ends; for a readback, the cycle a of its bank's rb_ack
+//        bound ends; a+1 for a readback whose bank answers in cycle a, when
+//        the registered answer set holds that answer
 //   f+1  ack_q and the answer register
 // Latency from start to ack_q: 2 cycles for a limit write, status or log
-// read; a - s + 1 for a readback, 7 when the bank's first cycle is idle.
+// read; a - s + 2 for a readback, 8 when the bank's first cycle is idle.
 module lce_ctrl_cmd
   import lce_pkg::*;
 (
@@ -72,6 +73,9 @@ module lce_ctrl_cmd
   logic [NumBanks-1:0]        rb_load;
   logic [NumBanks-1:0]        rb_req;
   logic                       rb_done;
+  logic [NumBanks-1:0]        rb_ack_q;
+  logic [NumBanks-1:0]        rb_busy_q;
+  logic [NumBanks-1:0][31:0]  rb_data_q;
   logic                       finish;
   logic                       busy;
   logic [39:0]                value;
@@ -113,7 +117,7 @@ module lce_ctrl_cmd
 
   // SEQUENCE
   assign rb_bank = arg_q[15:14];
-  assign rb_done = rb_ack_i[rb_bank];
+  assign rb_done = rb_ack_q[rb_bank];
   assign finish  = run_q & (op_entry    ? entry_done_i :
                             op_readback ? rb_done    : 1'b1);
 
@@ -218,15 +222,32 @@ module lce_ctrl_cmd
 
   assign rb_req_o = rb_req;
 
+  // READBACK ANSWERS
+  // Each bank's rb_ack, rb_busy and rb_data are registered as they arrive,
+  // one set per bank in the controller, before the bank select and finish:
+  // the wire from the far bank has the cycle to itself and ends at D inputs,
+  // with no clock gate, since a gate's enable from the bank would cross the
+  // strip again. The three keep their alignment, so each set holds its bank's
+  // answer in the cycle after that bank's rb_ack. No reset: the bank holds
+  // rb_ack low from two cycles after the controller's reset until its next
+  // request, so rb_ack_q is low until then too; finish reads it only while
+  // run_q is high, which is three cycles after the reset ends at the
+  // earliest. rb_busy_q and rb_data_q are read only with it.
+  always_ff @(posedge clk_i) begin
+    rb_ack_q  <= rb_ack_i;
+    rb_busy_q <= rb_busy_i;
+    rb_data_q <= rb_data_i;
+  end
+
   // ANSWER
   assign busy  = (op_limit & limit_busy_i)
                | (op_entry & entry_busy_i)
-               | (op_readback & rb_busy_i[rb_bank]);
+               | (op_readback & rb_busy_q[rb_bank]);
 
   assign value = ({40{op_entry}}    & {6'd0, entry_data_i})
                | ({40{op_log}}      & {4'd0, log_entry_i})
                | ({40{op_status}}   & status_i)
-               | ({40{op_readback}} & {8'd0, rb_data_i[rb_bank]});
+               | ({40{op_readback}} & {8'd0, rb_data_q[rb_bank]});
 
   lce_clock_gate u_answer_gate (
     .clk_i     (clk_i),

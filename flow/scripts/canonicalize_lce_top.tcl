@@ -12,5 +12,6 @@ foreach partition $::env(SYNTH_BLACKBOXES) {
 # bank, each set with the same input; opt_merge would fold each set into one
 # register that cannot sit near all its loads. Each bank's second start copy
 # (rb_taken_q) follows its own first, and the four would fold as soon as
-# those do, so it is kept too.
+# those do, so it is kept too. The registered readback answers (rb_ack_q,
+# rb_busy_q, rb_data_q) each take a different bank's port and need nothing.
 setattr -set keep 1 */c:*rst_pipe_q */c:*ready_q */c:*rb_start_q */c:*rb_taken_q %u
