@@ -339,7 +339,8 @@ the stage's register in cycle ``n``.
      - P
      - top, under the pins
      - port word, ``_vld`` and a copy of ``ready`` per port, equal to the
-       controller's in every cycle; clock gated on ``_vld``
+       controller's in every cycle but the first of a reset (R6); clock
+       gated on ``_vld``
    * - 2
      - XI
      - ``lce_xbar`` input
@@ -400,7 +401,16 @@ Ingress and crossbar
 
 * R6. A word with ``_vld`` high is taken when ``ready`` is 1 in the P stage;
   before that every word and every end-of-pass mark is discarded. ``ready``
-  rises when the table sweep after reset ends (R20).
+  rises when the table sweep after reset ends (R20). Each port's P stage
+  keeps a copy of ``ready``, loaded from the controller's next value, which
+  does not take the reset. The copy equals the controller's ``ready`` in
+  every cycle but the first cycle of a reset, in which it may still be 1.
+  Counting from the first ``clk`` edge at which the synchroniser's first
+  stage samples ``rst_n`` low as edge 0, the controller's ``ready`` falls on
+  edge 2, the copies on edge 3, and the partitions' reset (section 1) clears
+  the crossbar's input stage from edge 4 on. A word captured on edge 3,
+  which only the copies take, is therefore dropped, and no word or mark
+  captured on edge 1 or later writes a shadow line or reaches a decision.
 * R7. The word goes to slot ``2 * row[8:7] + row[0]`` and line ``row[6:1]``.
   Every slot takes at most one word a cycle.
 * R8. Two or more words for one slot in one cycle are a collision. The

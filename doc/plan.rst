@@ -82,7 +82,11 @@ configuration.
 ``rst_n`` is sampled by a two-flop synchroniser in each domain. The core
 reset reaches each partition through a pipeline register of its own in the
 top, which placement puts partway along the strip, and is registered once
-more inside each partition. No flip-flop has an
+more inside each partition. It does not reach the ports' copies of
+``ready``: they load the controller's next value of ``ready``, which the
+controller's own reset clears, so they fall one cycle after the controller's
+``ready``, and the partitions' reset drops the word taken in that cycle
+(Interface and function, R6). No flip-flop has an
 asynchronous reset, because no ASAP7 scan flip-flop has one.
 
 3. Test and power intent

@@ -380,8 +380,12 @@ module lce_ctrl
   end
 
   // The ports keep copies of ready beside them, loaded from its next value, so
-  // that the wire across the strip has a cycle of its own.
-  assign ready_d_o = rst_ni & (ready_q | sweep_last_q);
+  // that the wire across the strip has a cycle of its own and starts at
+  // registers. The reset stays out of it, since the core reset would cross
+  // the strip in the same cycle: ready_q and sweep_last_q are reset, so the
+  // next value is low from the second cycle of a reset on and the copies
+  // fall one cycle after ready (lce_port_reg gives the cycles).
+  assign ready_d_o = ready_q | sweep_last_q;
 
   // PENDING LIMIT
   assign pending_load  = limit_wr & ~pending_vld_q;

@@ -1395,6 +1395,7 @@ module lce_tb;
   // RESET
   task automatic test_reset();
     localparam int GroupP = 8'hc0, GroupQ = 8'hc1, GroupK = 8'hc2, GroupPending = 8'hc3, GroupLate = 8'hc4, GroupFirst = 8'hc5;
+    localparam int GroupDrop = 8'hc6;
     pass_t       pass_p = make_pass(GroupP, 50, 8'h10, 400);
     pass_t       pass_q = make_pass(GroupQ, 51, 8'h20, 500);
     logic [7:0]  code;
@@ -1402,7 +1403,7 @@ module lce_tb;
     int          edge0;
     int          prior_a;
     int          prior_b;
-    int          scripted [6] = '{GroupP, GroupQ, GroupK, GroupPending, GroupLate, GroupFirst};
+    int          scripted [7] = '{GroupP, GroupQ, GroupK, GroupPending, GroupLate, GroupFirst, GroupDrop};
 
     run_pass(pass_p);
     pass_p.seed++;
@@ -1471,6 +1472,54 @@ module lce_tb;
     for (int b = 0; b < NumBanks; b++) read_back(b, 0, b % 2, 50, 2 + b, ExpDone, "R14", value);
     run_pass(pass_q);
     read_entry(GroupQ, ExpDone, "R2", value);
+
+    reset_drop(GroupDrop);
+  endtask
+
+  // WORDS AT A RESET
+  // A port's copy of ready may still be 1 in the first cycle of a reset, one
+  // cycle after the controller's ready has fallen; the word that it takes then
+  // must be dropped, and so must every word captured on edge 1 or later,
+  // counting the first edge that samples rst_n low as edge 0 (R6). Each port
+  // writes lines of its own slot with known data well before a reset, then
+  // the same lines with other data on edges 1 to DropEdges, one line an edge;
+  // once ready, every line must read back the first data, which the model
+  // alone does not demand for the first edges (R2).
+  localparam int DropEdges = 6;
+  localparam int DropLine  = 56;              // above the lines of the reset run's traffic and passes
+
+  task automatic reset_drop(int g);
+    logic [WordBits-1:0] first_data [NumPorts][DropEdges];
+    logic [39:0]         value;
+    int                  edge0;
+
+    // g has had no broadcast since the last reset, so its words write copy 0
+    for (int k = 0; k < DropEdges; k++)
+      for (int p = 0; p < NumPorts; p++) begin
+        first_data[p][k] = rng.word();
+        put(core_cycle + 2 + k, p, make_word(g, p, DropLine + k, first_data[p][k], 1'b0));
+      end
+    wait_cycles(DropEdges + 2 + ResetWriteBefore + 4);
+
+    fork
+      pulse_reset(ResetLowNs);
+      begin
+        while (!model.in_reset) @(cycle_done);
+        edge0 = model.reset_edge;
+        for (int k = 0; k < DropEdges; k++)
+          for (int p = 0; p < NumPorts; p++)
+            put(edge0 + 1 + k, p, make_word(g, p, DropLine + k, ~first_data[p][k], 1'b0));
+      end
+    join
+    wait_ready();
+
+    for (int k = 0; k < DropEdges; k++)
+      for (int p = 0; p < NumPorts; p++) begin
+        int w = (p + k) % 8;
+        read_back(p / 2, 0, p % 2, DropLine + k, w, ExpDone, "R6", value);
+        if (value[31:0] !== first_data[p][k][32 * w +: 32])
+          fail("R6", $sformatf("port %0d: the word captured on edge %0d of a reset was written", p, k + 1));
+      end
   endtask
 
   // RESET DURING A RING COMMAND
