@@ -1342,6 +1342,9 @@ module lce_tb;
     read_back(1, 2, 0, 1, 7, ExpDone, "R19", value);
     traffic.slot_closed = 8'h00;
 
+    // a request that waits behind traffic is served with its own command's fields
+    for (int b = 0; b < NumBanks; b++) waiting_readback(b, (b + 1) % 2);
+
     // free table cycles serve the entry read under traffic
     traffic.eop_gap = 3;
     wait_cycles(20);
@@ -1355,6 +1358,32 @@ module lce_tb;
     read_entry(GroupR, ExpDone, "R27", value);
     read_back(2, 1, 1, 1, 5, ExpDone, "R19", value);
     read_status("R31", 2, value);
+  endtask
+
+  // R19 under traffic: a bank takes a request only from the edge that raises
+  // rb_req, with the fields of that command. A readback A of the half is
+  // served while its slot is idle; the slot then fills again and a second
+  // readback B of the same half follows at once, and the slot opens
+  // RbReopen cycles later, inside B's 64 cycles of waiting. B must answer
+  // done with its own word: a request taken with A's fields before B's
+  // rb_req would still be waiting when the slot opens and would answer A's.
+  localparam int RbReopen = 55;
+
+  task automatic waiting_readback(int bank, int half);
+    logic [7:0]  slot = 8'(1 << (2 * bank + half));
+    logic [39:0] value;
+    traffic.slot_closed = slot;
+    wait_cycles(10);
+    read_back(bank, 0, half, 1, 2 + bank, ExpDone, "R19", value);
+    traffic.slot_closed = 8'h00;
+    fork
+      read_back(bank, 2, half, 1, 6 - bank, ExpDone, "R19", value);
+      begin
+        wait_cycles(RbReopen);
+        traffic.slot_closed = slot;
+      end
+    join
+    traffic.slot_closed = 8'h00;
   endtask
 
   // READBACK
