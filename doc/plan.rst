@@ -191,14 +191,14 @@ like) gives about twice that, so the planned sizes are corrected here to it.
      - 3,639 um2
    * - ``lce_top`` (own)
      - 11,000
-     - 8,917
-     - 3,409
+     - 9,039
+     - 3,549
      - 53
-     - 1,386 um2 and 1 SRAM
+     - 1,429 um2 and 1 SRAM
    * - All levels
      - about 110,000
-     - 225,977
-     - 34,539
+     - 226,099
+     - 34,679
      - 1,164
      -
 
@@ -219,10 +219,14 @@ cells for the bank, 44,000 for the crossbar and 22,000 for the top, twice the
 statement of work's planned sizes; the sign-off size check, at 1.5 times
 those, passes all three levels.
 
-The top's count is that of the RTL of ``4bd4532`` (``make lce_top-synth``),
-whose controller registers each bank's summary on its way across the strip,
-keeps a reset pipeline register per partition and local copies of the
-readback argument and of ``ready``. Cell areas leave the SRAMs out.
+The top's count is that of the RTL of ``a73bfea`` (``make
+build/lce_top/1_synth.v``), whose controller registers each bank's summary
+on its way across the strip, keeps a reset pipeline register per partition
+and local copies of the readback argument and of ``ready``, and registers
+each bank's readback answer: 140 flip-flops and 122 cells more than the RTL
+of ``4bd4532`` (8,917 cells, 3,409 flip-flops, 1,386 um2), of which 136 are
+the answer registers and 4 the second readback start copies. Cell areas
+leave the SRAMs out.
 
 At 53% utilisation the bank's core would be 142.5 x 203.0 um (planned 143 x
 170 um) and the crossbar's 60.4 x 121.0 um, but neither routed on M2-M5 at
