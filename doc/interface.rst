@@ -339,7 +339,8 @@ the stage's register in cycle ``n``.
      - P
      - top, under the pins
      - port word, ``_vld`` and a copy of ``ready`` per port, equal to the
-       controller's in every cycle; clock gated on ``_vld``
+       controller's in every cycle but the first of a reset (R6); clock
+       gated on ``_vld``
    * - 2
      - XI
      - ``lce_xbar`` input
@@ -400,7 +401,16 @@ Ingress and crossbar
 
 * R6. A word with ``_vld`` high is taken when ``ready`` is 1 in the P stage;
   before that every word and every end-of-pass mark is discarded. ``ready``
-  rises when the table sweep after reset ends (R20).
+  rises when the table sweep after reset ends (R20). Each port's P stage
+  keeps a copy of ``ready``, loaded from the controller's next value, which
+  does not take the reset. The copy equals the controller's ``ready`` in
+  every cycle but the first cycle of a reset, in which it may still be 1.
+  Counting from the first ``clk`` edge at which the synchroniser's first
+  stage samples ``rst_n`` low as edge 0, the controller's ``ready`` falls on
+  edge 2, the copies on edge 3, and the partitions' reset (section 1) clears
+  the crossbar's input stage from edge 4 on. A word captured on edge 3,
+  which only the copies take, is therefore dropped, and no word or mark
+  captured on edge 1 or later writes a shadow line or reaches a decision.
 * R7. The word goes to slot ``2 * row[8:7] + row[0]`` and line ``row[6:1]``.
   Every slot takes at most one word a cycle.
 * R8. Two or more words for one slot in one cycle are a collision. The
@@ -534,9 +544,33 @@ limit[15:8], count[7:0]}. The controller is its only writer.
 
 Each bank's ``rb_copy``, ``rb_half``, ``rb_line`` and ``rb_word`` come from
 a register of its own in the controller, loaded on the edge that raises that
-bank's ``rb_req`` from the bank's own copy of the command argument, which is
-taken with the command. The fields are held while ``rb_req`` is
-high (section 3) and keep their value until the next readback of that bank.
+bank's ``rb_req`` from the bank's own copy of the command's op and argument,
+which is taken one cycle after the command's own copy. The fields are held
+while ``rb_req`` is high (section 3) and keep their value until the next
+readback of that bank. The controller registers each bank's ``rb_ack``,
+``rb_busy`` and ``rb_data`` as they arrive, one set per bank, and takes the
+answer from that set in the next cycle.
+
+Core-side latency of a ring command, counting the cycle in which the
+synchronised request starts the command as cycle ``s``; the acknowledge then
+crosses to the ring domain (R29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``rb_req`` at the bank
+     - Acknowledge high from cycle
+   * - write pass limit, read oscillation log, read status
+     - none
+     - ``s`` + 2
+   * - read group entry
+     - none
+     - two cycles after its table read (R27), ``s`` + 3 at the earliest
+   * - shadow readback
+     - ``s`` + 3
+     - ``a`` + 2, where ``a`` is the cycle of the bank's ``rb_ack`` (R19);
+       ``s`` + 8 when the bank's first cycle is idle
 
 6. Control ring
 ---------------

@@ -1,4 +1,17 @@
 // Core side of the ring handshake: takes a command, executes it and holds the answer.
+//
+// Stages, as the cycle in which each register holds its value, counted from
+// the cycle s in which the synchronised request starts the command (start):
+//   s+1  op_q, arg_q, run_q; each bank's start copy rb_start_q
+//   s+2  each bank's copy of the op and argument and its rb_taken_q
+//   s+3  a readback's rb_req and fields at the bank, one cycle
+//   f    finish: s+1 for a limit write, status or log read; for an entry
+//        read, the cycle in which the table's data arrives or the busy
+//        bound ends; a+1 for a readback whose bank answers in cycle a, when
+//        the registered answer set holds that answer
+//   f+1  ack_q and the answer register
+// Latency from start to ack_q: 2 cycles for a limit write, status or log
+// read; a - s + 2 for a readback, 8 when the bank's first cycle is idle.
 module lce_ctrl_cmd
   import lce_pkg::*;
 (
@@ -60,6 +73,9 @@ module lce_ctrl_cmd
   logic [NumBanks-1:0]        rb_load;
   logic [NumBanks-1:0]        rb_req;
   logic                       rb_done;
+  logic [NumBanks-1:0]        rb_ack_q;
+  logic [NumBanks-1:0]        rb_busy_q;
+  logic [NumBanks-1:0][31:0]  rb_data_q;
   logic                       finish;
   logic                       busy;
   logic [39:0]                value;
@@ -101,7 +117,7 @@ module lce_ctrl_cmd
 
   // SEQUENCE
   assign rb_bank = arg_q[15:14];
-  assign rb_done = rb_ack_i[rb_bank];
+  assign rb_done = rb_ack_q[rb_bank];
   assign finish  = run_q & (op_entry    ? entry_done_i :
                             op_readback ? rb_done    : 1'b1);
 
@@ -126,16 +142,26 @@ module lce_ctrl_cmd
 
   // READBACK REGISTERS
   // Each bank's request and fields start at flip-flops that can sit beside the
-  // bank. They come from the bank's own copies of the op and argument, taken
-  // with op_q and arg_q, and of the start, and the request is decoded from
-  // them there, so that op_q and arg_q drive only the controller's own logic.
-  // The synthesis script keeps the start copies apart. The fields hold until
-  // the bank's next readback.
+  // bank, and every link into them from the controller ends at a D input with
+  // a full cycle, so that no enable crosses the strip into a clock gate that
+  // the tree builder clones beside the bank:
+  //   s+1  rb_start_q, the bank's copy of start, the only one that crosses;
+  //   s+2  rb_op_q and rb_arg_q from op_i and arg_i, their gate enabled by
+  //        rb_start_q; rb_taken_q marks the copy as new;
+  //   s+3  req_q and the fields, decoded from the copy and rb_taken_q.
+  // op_i and arg_i still hold in cycle s+1: the ring node changes them only
+  // when it accepts a new command, which waits until its request has fallen
+  // and the acknowledge has fallen again in the ring domain (Interface and
+  // function, section 6, R29), and ack_q rises at s+2 at the earliest. The
+  // copy is taken for every command, as op_q is. The synthesis script keeps
+  // the start and taken copies apart. The fields hold until the bank's next
+  // readback.
   for (genvar b = 0; b < NumBanks; b++) begin : g_readback
+    logic                rb_start_q;
     logic                rb_arg_clk;
     ring_op_e            rb_op_q;
     logic [13:0]         rb_arg_q;          // {bank, copy, half, word, line}
-    logic                rb_start_q;
+    logic                rb_taken_q;
     logic                rb_clk;
     logic                req_q;
     logic [1:0]          copy_q;
@@ -143,9 +169,17 @@ module lce_ctrl_cmd
     logic [LineBits-1:0] line_q;
     logic [2:0]          word_q;
 
+    // start is low from the second cycle of a reset on, rb_start_q from the
+    // third and rb_taken_q from the fourth, and req_q is reset, so none of
+    // the copies needs a reset of its own.
+    always_ff @(posedge clk_i) begin
+      rb_start_q <= start;
+      rb_taken_q <= rb_start_q;
+    end
+
     lce_clock_gate u_rb_arg_gate (
       .clk_i     (clk_i),
-      .en_i      (start),
+      .en_i      (rb_start_q),
       .test_en_i (scan_en_i),
       .clk_o     (rb_arg_clk)
     );
@@ -155,13 +189,7 @@ module lce_ctrl_cmd
       rb_arg_q <= {arg_i[15:8], arg_i[LineBits-1:0]};
     end
 
-    // start is low from the second cycle of a reset on, so the copy needs no
-    // reset of its own.
-    always_ff @(posedge clk_i) begin
-      rb_start_q <= start;
-    end
-
-    assign rb_load[b] = rb_start_q & (rb_op_q == OpRdBack) & (rb_arg_q[13:12] == 2'(b));
+    assign rb_load[b] = rb_taken_q & (rb_op_q == OpRdBack) & (rb_arg_q[13:12] == 2'(b));
 
     always_ff @(posedge clk_i) begin
       if (!rst_ni) begin
@@ -194,15 +222,32 @@ module lce_ctrl_cmd
 
   assign rb_req_o = rb_req;
 
+  // READBACK ANSWERS
+  // Each bank's rb_ack, rb_busy and rb_data are registered as they arrive,
+  // one set per bank in the controller, before the bank select and finish:
+  // the wire from the far bank has the cycle to itself and ends at D inputs,
+  // with no clock gate, since a gate's enable from the bank would cross the
+  // strip again. The three keep their alignment, so each set holds its bank's
+  // answer in the cycle after that bank's rb_ack. No reset: the bank holds
+  // rb_ack low from two cycles after the controller's reset until its next
+  // request, so rb_ack_q is low until then too; finish reads it only while
+  // run_q is high, which is three cycles after the reset ends at the
+  // earliest. rb_busy_q and rb_data_q are read only with it.
+  always_ff @(posedge clk_i) begin
+    rb_ack_q  <= rb_ack_i;
+    rb_busy_q <= rb_busy_i;
+    rb_data_q <= rb_data_i;
+  end
+
   // ANSWER
   assign busy  = (op_limit & limit_busy_i)
                | (op_entry & entry_busy_i)
-               | (op_readback & rb_busy_i[rb_bank]);
+               | (op_readback & rb_busy_q[rb_bank]);
 
   assign value = ({40{op_entry}}    & {6'd0, entry_data_i})
                | ({40{op_log}}      & {4'd0, log_entry_i})
                | ({40{op_status}}   & status_i)
-               | ({40{op_readback}} & {8'd0, rb_data_i[rb_bank]});
+               | ({40{op_readback}} & {8'd0, rb_data_q[rb_bank]});
 
   lce_clock_gate u_answer_gate (
     .clk_i     (clk_i),
