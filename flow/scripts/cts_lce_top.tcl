@@ -33,9 +33,17 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 connect_gate_clones
 
+# The tree builder's dummy loads are buffers with an open output (CTS-0207,
+# run T21): they lead nowhere and are no tap.
 proc ungated { inst } {
+  if { [[$inst findITerm Y] getNet] eq "NULL" } {
+    return 0
+  }
   for { set depth 0 } { $depth < 32 } { incr depth } {
     set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
     if { "clk" in [lmap bterm [$net getBTerms] { $bterm getName }] } {
       return 1
     }
