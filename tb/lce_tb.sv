@@ -1607,14 +1607,32 @@ module lce_tb;
   endtask
 
   // RING HOPS
+  // The status read first finds a collision (R9), so that its answer differs
+  // from that of any later status read, which finds the flags cleared: an
+  // answer replaced without a new command shows in every fetch below (R29).
+  localparam int HopWinner = 8'hd2;
+  localparam int HopLoser  = 8'hd3;
+
   task automatic test_ring_hops();
     localparam int GroupRace = 8'hd0;
     logic [7:0]  code;
     logic [39:0] value;
     logic [39:0] first;
     logic [7:0]  frame [$];
+    int          c;
 
+    c = core_cycle + 2;
+    put(c, 1, make_word(HopWinner, 3, 60, rng.word(), 1'b0));
+    put(c, 6, make_word(HopLoser, 3, 61, rng.word(), 1'b0));
+    wait_cycles(12);
     read_status("R30", 0, first);
+    if (first[3] !== 1'b1 || first[23:8] != 1)
+      fail("R9", $sformatf("status %h: expected the collision of port 6", first));
+
+    // the answer is kept until the next command: a fetch with no command repeats it
+    ring_fetch(code, value);
+    if (code != RspDone || value != first)
+      fail("R29", $sformatf("answer %h %h on a second fetch, expected 01 %h", code, value, first));
 
     // frames for other engines, back to back
     frame.delete();
