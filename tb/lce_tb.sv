@@ -1419,6 +1419,60 @@ module lce_tb;
       for (int h = 0; h < 2; h++)
         for (int c = 0; c < Copies; c++)
           read_back(b, c, h, 3 + 7 * (2 * b + h), (3 * b + 5 * h + c) % 8, ExpDone, "R19", value);
+
+    // the last cycle of the wait serves, the one after it answers busy
+    for (int b = 0; b < NumBanks; b++) begin
+      int h = b % 2;
+      readback_bound(b, h, b % Copies, 3 + 7 * (2 * b + h), (b + 2) % 8, RbWait);
+      readback_bound(b, h, b % Copies, 3 + 7 * (2 * b + h), (b + 5) % 8, RbWait + 1);
+    end
+  endtask
+
+  // WAIT BOUND
+  // R19: a request at the bank in cycle r is served in the first cycle u of
+  // r+1 to r+64 in which its half's slot is idle at BI, else answered busy.
+  // The bench knows r: the frame's last symbol is captured on a ring_clk edge,
+  // the core's two-flop synchroniser (R29) holds the request from the second
+  // clk edge after it, which starts the command in cycle s, and rb_req is at
+  // the bank in s+3 (section 5, ring command latency). Words of one group keep
+  // the slot busy at BI from before r up to the cycle before r + idle_after:
+  // first idle at r+64 the answer is done with the copy's word, at r+65 busy.
+  localparam int RbWait     = BusyBound;
+  localparam int FillGroup  = 8'hb2;
+  localparam int FillLine   = 60;         // above the lines that the readback reads
+  localparam int PinsToBi   = 4;          // section 4, BI stage
+  localparam int SyncToBank = 2 + 3;      // first sampling edge's cycle to rb_req at the bank
+
+  task automatic readback_bound(int bank, int half, int copy, int line, int word, int idle_after);
+    int          slot = 2 * bank + half;
+    logic [7:0]  sel  = {bank[1:0], copy[1:0], half[0], word[2:0]};
+    logic [7:0]  code;
+    logic [39:0] value;
+    answer_t     a;
+    real         capture;
+    int          r;
+
+    // pushed after this falling edge, the third symbol is captured 3.5 periods on
+    @(ring_done);
+    capture = $realtime + 3.5 * RingPeriodNs;
+    r = cycle_at(capture + 0.0005) + SyncToBank;
+    for (int c = core_cycle + 2; c < r + idle_after - PinsToBi; c++)
+      put(c, c % NumPorts, make_word(FillGroup, slot, FillLine, rng.word(), 1'b0));
+    a = model.readback_answer(bank, copy, half, line, word);
+    window_kind = WinNone;
+    ring_push('{header(OpRdBack, 0), sel, {2'b00, line[5:0]}});
+    ring_wait(FetchDelay);
+    code = RspEmpty;
+    for (int n = 0; n < MaxFetches && code == RspEmpty; n++) ring_fetch(code, value);
+    if (idle_after <= RbWait) begin
+      if (code != RspDone || value[31:0] !== a.value[31:0] || a.known[31:0] != '1)
+        fail("R19", $sformatf("bank %0d half %0d, slot first idle at r+%0d: answer %h %h, expected done %h",
+                              bank, half, idle_after, code, value, a.value));
+    end else if (code != RspBusy || value != '0) begin
+      fail("R19", $sformatf("bank %0d half %0d, slot first idle at r+%0d: answer %h %h, expected busy",
+                            bank, half, idle_after, code, value));
+    end
+    ring_wait(Settle);
   endtask
 
   // RESET
