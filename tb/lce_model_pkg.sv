@@ -194,6 +194,9 @@ package lce_model_pkg;
     logic [35:0] log_known [LogDepth];
     int          log_next;
 
+    // TEST MODE: no SRAM enabled (R4), set by the bench with its pin
+    bit sram_off;
+
     // STATISTICS
     longint words_taken;
     int     worst_latency;
@@ -211,6 +214,7 @@ package lce_model_pkg;
         mem[b][h][c][l]       = '0;
         mem_known[b][h][c][l] = 1'b0;
       end
+      sram_off      = 1'b0;
       words_taken   = 0;
       worst_latency = 0;
       foreach (decisions_by_code[i]) decisions_by_code[i] = 0;
@@ -515,6 +519,15 @@ package lce_model_pkg;
       int   third    = (current + Copies - 3) % Copies;
       acc_t a        = acc[bank][g];
       tri_e eq;
+
+      // R4: with test_mode high the copies read are undefined and the write is lost
+      if (sram_off) begin
+        a.mismatch_known = 1'b0;
+        a.eq2            = tri_and(a.eq2, TriUnknown);
+        a.eq3            = tri_and(a.eq3, TriUnknown);
+        acc[bank][g]     = a;
+        return;
+      end
 
       if (mem_known[bank][half][previous][line]) begin
         a.mismatch_low = sat_add(a.mismatch_low, $countones(data ^ mem[bank][half][previous][line]), MismatchMax);

@@ -72,6 +72,7 @@ module lce_tb;
   logic                seq_vld;
   logic [15:0]         seq_data;
   logic [7:0]          ring_in = 8'h00;
+  logic                test_mode = 1'b0;    // raised by the readback run alone (R4)
   logic [7:0]          ring_out;
   logic [AllChains-1:0] scan_out;
 
@@ -134,7 +135,7 @@ module lce_tb;
     .ring_in     (ring_in),
     .ring_out    (ring_out),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     ({AllChains{1'b0}}),
     .scan_out    (scan_out)
   );
@@ -1426,6 +1427,8 @@ module lce_tb;
       readback_bound(b, h, b % Copies, 3 + 7 * (2 * b + h), (b + 2) % 8, RbWait);
       readback_bound(b, h, b % Copies, 3 + 7 * (2 * b + h), (b + 5) % 8, RbWait + 1);
     end
+
+    sram_disable();
   endtask
 
   // WAIT BOUND
@@ -1473,6 +1476,52 @@ module lce_tb;
                             bank, half, idle_after, code, value));
     end
     ring_wait(Settle);
+  endtask
+
+  // TEST MODE
+  // R4: test_mode holds the chip enable of every SRAM low. It is a shift-mode
+  // input; here it rises alone, scan_en staying 0, on an idle core, so that
+  // the design still runs. Words of one group write a line in every slot;
+  // while test_mode is high the same lines are written again with inverted
+  // data and a ring limit write drains into the group's table entry. Once it
+  // has fallen, every line must read back the first data and the entry its
+  // old limit. The model drops the SRAM writes (sram_off) and is not told of
+  // the limit write.
+  localparam int ModeGroup = 8'hb3;
+  localparam int ModeLine  = 62;
+  localparam int ModeLimit = 9;
+  localparam int ModeQuiet = 12;          // cycles for a word on the pins to pass the S stage (section 4)
+
+  task automatic sram_disable();
+    logic [WordBits-1:0] first [NumSlots];
+    logic [7:0]          code;
+    logic [39:0]         value;
+    int                  c = core_cycle + 2;
+    for (int s = 0; s < NumSlots; s++) begin
+      first[s] = rng.word();
+      put(c, s, make_word(ModeGroup, s, ModeLine, first[s], 1'b0));
+    end
+    wait_cycles(ModeQuiet);
+
+    test_mode      = 1'b1;
+    model.sram_off = 1'b1;
+    c = core_cycle + 2;
+    for (int s = 0; s < NumSlots; s++) put(c, s, make_word(ModeGroup, s, ModeLine, ~first[s], 1'b0));
+    ring_command(OpWrLimit, '{ModeGroup[7:0], ModeLimit[7:0]}, WinNone, 0, 0, 0, 0, 0, ExpDone, "R26", 0,
+                 code, value);
+    wait_cycles(ModeQuiet);
+    test_mode      = 1'b0;
+    model.sram_off = 1'b0;
+
+    read_entry(ModeGroup, ExpDone, "R4", value);
+    if (value[15:8] != DefaultLimit)
+      fail("R4", $sformatf("group %0d limit %0d after a limit write under test_mode, expected %0d", ModeGroup,
+                           value[15:8], DefaultLimit));
+    for (int s = 0; s < NumSlots; s++) begin
+      read_back(s / 2, 0, s % 2, ModeLine, s, ExpDone, "R4", value);
+      if (value[31:0] !== first[s][32 * s +: 32])
+        fail("R4", $sformatf("slot %0d: a word written under test_mode reached copy 0", s));
+    end
   endtask
 
   // RESET
