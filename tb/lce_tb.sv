@@ -1437,14 +1437,16 @@ module lce_tb;
   // The bench knows r: the frame's last symbol is captured on a ring_clk edge,
   // the core's two-flop synchroniser (R29) holds the request from the second
   // clk edge after it, which starts the command in cycle s, and rb_req is at
-  // the bank in s+3 (section 5, ring command latency). Words of one group keep
-  // the slot busy at BI from before r up to the cycle before r + idle_after:
-  // first idle at r+64 the answer is done with the copy's word, at r+65 busy.
-  localparam int RbWait     = BusyBound;
+  // the bank in s+3 (Interface and function, section 5, ring command
+  // latency). Words of one group keep the slot busy at BI from before r up to
+  // the cycle before r + idle_after: first idle at r+64 the answer is done
+  // with the copy's word, at r+65 busy. An r off by one cycle fails one of the
+  // two, so the pair also checks the bench's own count.
+  localparam int RbWait     = BusyBound;  // R19, r+1 to r+64
   localparam int FillGroup  = 8'hb2;
   localparam int FillLine   = 60;         // above the lines that the readback reads
-  localparam int PinsToBi   = 4;          // section 4, BI stage
-  localparam int SyncToBank = 2 + 3;      // first sampling edge's cycle to rb_req at the bank
+  localparam int PinsToBi   = 4;          // Interface and function, section 4: BI is cycle 4
+  localparam int SyncToBank = 2 + 3;      // two synchroniser edges to s, then s+3 at the bank
 
   task automatic readback_bound(int bank, int half, int copy, int line, int word, int idle_after);
     int          slot = 2 * bank + half;
@@ -1490,7 +1492,7 @@ module lce_tb;
   localparam int ModeGroup = 8'hb3;
   localparam int ModeLine  = 62;
   localparam int ModeLimit = 9;
-  localparam int ModeQuiet = 12;          // cycles for a word on the pins to pass the S stage (section 4)
+  localparam int ModeQuiet = 12;          // > 5, pins to the S stage (Interface and function, section 4)
 
   task automatic sram_disable();
     logic [WordBits-1:0] first [NumSlots];
