@@ -72,6 +72,7 @@ module lce_tb;
   logic                seq_vld;
   logic [15:0]         seq_data;
   logic [7:0]          ring_in = 8'h00;
+  logic                test_mode = 1'b0;    // raised by the readback run alone (R4)
   logic [7:0]          ring_out;
   logic [AllChains-1:0] scan_out;
 
@@ -134,7 +135,7 @@ module lce_tb;
     .ring_in     (ring_in),
     .ring_out    (ring_out),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     ({AllChains{1'b0}}),
     .scan_out    (scan_out)
   );
@@ -1419,6 +1420,110 @@ module lce_tb;
       for (int h = 0; h < 2; h++)
         for (int c = 0; c < Copies; c++)
           read_back(b, c, h, 3 + 7 * (2 * b + h), (3 * b + 5 * h + c) % 8, ExpDone, "R19", value);
+
+    // the last cycle of the wait serves, the one after it answers busy
+    for (int b = 0; b < NumBanks; b++) begin
+      int h = b % 2;
+      readback_bound(b, h, b % Copies, 3 + 7 * (2 * b + h), (b + 2) % 8, RbWait);
+      readback_bound(b, h, b % Copies, 3 + 7 * (2 * b + h), (b + 5) % 8, RbWait + 1);
+    end
+
+    sram_disable();
+  endtask
+
+  // WAIT BOUND
+  // R19: a request at the bank in cycle r is served in the first cycle u of
+  // r+1 to r+64 in which its half's slot is idle at BI, else answered busy.
+  // The bench knows r: the frame's last symbol is captured on a ring_clk edge,
+  // the core's two-flop synchroniser (R29) holds the request from the second
+  // clk edge after it, which starts the command in cycle s, and rb_req is at
+  // the bank in s+3 (Interface and function, section 5, ring command
+  // latency). Words of one group keep the slot busy at BI from before r up to
+  // the cycle before r + idle_after: first idle at r+64 the answer is done
+  // with the copy's word, at r+65 busy. An r off by one cycle fails one of the
+  // two, so the pair also checks the bench's own count.
+  localparam int RbWait     = BusyBound;  // R19, r+1 to r+64
+  localparam int FillGroup  = 8'hb2;
+  localparam int FillLine   = 60;         // above the lines that the readback reads
+  localparam int PinsToBi   = 4;          // Interface and function, section 4: BI is cycle 4
+  localparam int SyncToBank = 2 + 3;      // two synchroniser edges to s, then s+3 at the bank
+
+  task automatic readback_bound(int bank, int half, int copy, int line, int word, int idle_after);
+    int          slot = 2 * bank + half;
+    logic [7:0]  sel  = {bank[1:0], copy[1:0], half[0], word[2:0]};
+    logic [7:0]  code;
+    logic [39:0] value;
+    answer_t     a;
+    real         capture;
+    int          r;
+
+    // pushed after this falling edge, the third symbol is captured 3.5 periods on
+    @(ring_done);
+    capture = $realtime + 3.5 * RingPeriodNs;
+    r = cycle_at(capture + 0.0005) + SyncToBank;
+    for (int c = core_cycle + 2; c < r + idle_after - PinsToBi; c++)
+      put(c, c % NumPorts, make_word(FillGroup, slot, FillLine, rng.word(), 1'b0));
+    a = model.readback_answer(bank, copy, half, line, word);
+    window_kind = WinNone;
+    ring_push('{header(OpRdBack, 0), sel, {2'b00, line[5:0]}});
+    ring_wait(FetchDelay);
+    code = RspEmpty;
+    for (int n = 0; n < MaxFetches && code == RspEmpty; n++) ring_fetch(code, value);
+    if (idle_after <= RbWait) begin
+      if (code != RspDone || value[31:0] !== a.value[31:0] || a.known[31:0] != '1)
+        fail("R19", $sformatf("bank %0d half %0d, slot first idle at r+%0d: answer %h %h, expected done %h",
+                              bank, half, idle_after, code, value, a.value));
+    end else if (code != RspBusy || value != '0) begin
+      fail("R19", $sformatf("bank %0d half %0d, slot first idle at r+%0d: answer %h %h, expected busy",
+                            bank, half, idle_after, code, value));
+    end
+    ring_wait(Settle);
+  endtask
+
+  // TEST MODE
+  // R4: test_mode holds the chip enable of every SRAM low. It is a shift-mode
+  // input; here it rises alone, scan_en staying 0, on an idle core, so that
+  // the design still runs. Words of one group write a line in every slot;
+  // while test_mode is high the same lines are written again with inverted
+  // data and a ring limit write drains into the group's table entry. Once it
+  // has fallen, every line must read back the first data and the entry its
+  // old limit. The model drops the SRAM writes (sram_off) and is not told of
+  // the limit write.
+  localparam int ModeGroup = 8'hb3;
+  localparam int ModeLine  = 62;
+  localparam int ModeLimit = 9;
+  localparam int ModeQuiet = 12;          // > 5, pins to the S stage (Interface and function, section 4)
+
+  task automatic sram_disable();
+    logic [WordBits-1:0] first [NumSlots];
+    logic [7:0]          code;
+    logic [39:0]         value;
+    int                  c = core_cycle + 2;
+    for (int s = 0; s < NumSlots; s++) begin
+      first[s] = rng.word();
+      put(c, s, make_word(ModeGroup, s, ModeLine, first[s], 1'b0));
+    end
+    wait_cycles(ModeQuiet);
+
+    test_mode      = 1'b1;
+    model.sram_off = 1'b1;
+    c = core_cycle + 2;
+    for (int s = 0; s < NumSlots; s++) put(c, s, make_word(ModeGroup, s, ModeLine, ~first[s], 1'b0));
+    ring_command(OpWrLimit, '{ModeGroup[7:0], ModeLimit[7:0]}, WinNone, 0, 0, 0, 0, 0, ExpDone, "R26", 0,
+                 code, value);
+    wait_cycles(ModeQuiet);
+    test_mode      = 1'b0;
+    model.sram_off = 1'b0;
+
+    read_entry(ModeGroup, ExpDone, "R4", value);
+    if (value[15:8] != DefaultLimit)
+      fail("R4", $sformatf("group %0d limit %0d after a limit write under test_mode, expected %0d", ModeGroup,
+                           value[15:8], DefaultLimit));
+    for (int s = 0; s < NumSlots; s++) begin
+      read_back(s / 2, 0, s % 2, ModeLine, s, ExpDone, "R4", value);
+      if (value[31:0] !== first[s][32 * s +: 32])
+        fail("R4", $sformatf("slot %0d: a word written under test_mode reached copy 0", s));
+    end
   endtask
 
   // RESET
@@ -1607,14 +1712,32 @@ module lce_tb;
   endtask
 
   // RING HOPS
+  // The status read first finds a collision (R9), so that its answer differs
+  // from that of any later status read, which finds the flags cleared: an
+  // answer replaced without a new command shows in every fetch below (R29).
+  localparam int HopWinner = 8'hd2;
+  localparam int HopLoser  = 8'hd3;
+
   task automatic test_ring_hops();
     localparam int GroupRace = 8'hd0;
     logic [7:0]  code;
     logic [39:0] value;
     logic [39:0] first;
     logic [7:0]  frame [$];
+    int          c;
 
+    c = core_cycle + 2;
+    put(c, 1, make_word(HopWinner, 3, 60, rng.word(), 1'b0));
+    put(c, 6, make_word(HopLoser, 3, 61, rng.word(), 1'b0));
+    wait_cycles(12);
     read_status("R30", 0, first);
+    if (first[3] !== 1'b1 || first[23:8] != 1)
+      fail("R9", $sformatf("status %h: expected the collision of port 6", first));
+
+    // the answer is kept until the next command: a fetch with no command repeats it
+    ring_fetch(code, value);
+    if (code != RspDone || value != first)
+      fail("R29", $sformatf("answer %h %h on a second fetch, expected 01 %h", code, value, first));
 
     // frames for other engines, back to back
     frame.delete();
