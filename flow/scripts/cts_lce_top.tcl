@@ -16,9 +16,15 @@ set_wire_rc -clock -layer M5
 # of setup skew, run T3). Each partition then hangs on the port's net, early
 # by about its own insertion delay, and the table SRAM on the nearest ungated
 # leaf, as in the partitions.
+# With PARTITION_CLOCK=tree the partitions stay on the net instead, as the
+# builder's macro sinks, balanced by the insertion delay of their views: the
+# routed views give 407 ps (bank) and 352 ps (crossbar) at SS, where the
+# views of T3 carried 1.2 ns of unbuffered gates. Hung on taps, the east
+# banks found none early enough (u_bank3 648.5 ps for 426.5 ps, run T21).
 set partition_pins {}
+set hang [expr { ![info exists ::env(PARTITION_CLOCK)] || $::env(PARTITION_CLOCK) ne "tree" }]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] in {lce_bank lce_xbar} } {
+  if { $hang && [[$inst getMaster] getName] in {lce_bank lce_xbar} } {
     set iterm [$inst findITerm clk]
     lappend partition_pins $iterm
     $iterm disconnect
@@ -122,7 +128,22 @@ foreach inst [$block getInsts] {
     lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] $arrival]
   }
 }
+# A partition far from an early tap is reached by a chain of BUFx12f repeaters
+# every 150 um on the straight line from the tap, and the tap is the one whose
+# arrival plus 43 ps a repeater (the tree's own repeaters on 150 um wires, run
+# T21) comes nearest the target. The chains' wires make the pins arrive 65 to
+# 176 ps after that (run T21b: setup -55.8 ps, hold -36.3 ps after repair).
+# A model of 70 ps a repeater brought them within 60 ps of the target and
+# timed worse (T21c: -151.6 ps and -50.0 ps): the registers that talk to the
+# partitions (readback, summary and port registers) sit on the tree's late
+# branches, up to 1,107 ps against the mean of 833 ps. Hung straight on the
+# nearest tap, u_bank2 and u_bank3 arrived at 595.6 and 648.5 ps for 426.5 ps,
+# on unbuffered wires (run T21: -428.8 ps).
+set stage_um 150.0
+set stage_ps 43.0
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach iterm $partition_pins {
+  set inst_name [[$iterm getInst] getName]
   set partition [[[$iterm getInst] getMaster] getName]
   set target [expr { $mean_latency - [insertion_delay $partition] }]
   lassign [$iterm getAvgXY] found x y
@@ -130,15 +151,35 @@ foreach iterm $partition_pins {
   set best_cost inf
   foreach tap $taps {
     lassign $tap net tx ty arrival
-    set cost [expr { abs($arrival - $target) + (abs($tx - $x) + abs($ty - $y)) / 1000.0 }]
+    set distance [expr { (abs($tx - $x) + abs($ty - $y)) / 1000.0 }]
+    set stages [expr { int($distance / $stage_um) }]
+    set predicted [expr { $arrival + $stages * $stage_ps }]
+    set cost [expr { abs($predicted - $target) }]
     if { $cost < $best_cost } {
-      set best $tap
+      set best [list {*}$tap $stages $predicted]
       set best_cost $cost
     }
   }
-  $iterm connect [lindex $best 0]
-  puts [format "%s clock on %s: arrival %.1f ps for a target of %.1f ps" [[$iterm getInst] getName] \
-    [[lindex $best 0] getName] [lindex $best 3] $target]
+  lassign $best net tx ty arrival stages predicted
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set fraction [expr { double($stage) / ($stages + 1) }]
+    set buffer [odb::dbInst_create $block $repeater "${inst_name}_clk_chain$stage"]
+    $buffer setLocation [expr { int($tx + ($x - $tx) * $fraction) }] [expr { int($ty + ($y - $ty) * $fraction) }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${inst_name}_clk_chain$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+  puts [format "%s clock from %s over %d repeaters: %.1f ps predicted for a target of %.1f ps" $inst_name \
+    [[lindex $best 0] getName] $stages $predicted $target]
+}
+global_connect
+estimate_parasitics -placement
+foreach iterm $partition_pins {
+  set pin [get_pins [[$iterm getInst] getName]/clk]
+  puts [format "%s clock pin arrival %.1f ps at SS" [[$iterm getInst] getName] [get_property $pin arrival_max_rise]]
 }
 
 # REPAIR
