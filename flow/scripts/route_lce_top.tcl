@@ -23,8 +23,8 @@ report_worst_slack -min
 # (run T20): hold into the partitions' inputs, whose views ask up to 179 ps of
 # hold, and the ring node's scan paths. The repair runs on the first route's
 # parasitics; its repeaters leave the partitions before legalising, and the
-# changed nets are routed again incrementally.
-global_route -start_incremental
+# whole route runs again: the incremental route stopped on GRT-0228 (an edge
+# at 65,534) during the repair (run T21b), as the bank's did (GRT-0229, R6).
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
 if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) } message] } {
@@ -32,7 +32,7 @@ if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) } message] } 
 }
 clear_partitions
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/6_grt_congestion_repair.rpt
+global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $build/6_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
