@@ -77,7 +77,8 @@ OUTLINE = rf"die {NUMBER} x {NUMBER} um, core {NUMBER} x {NUMBER} um$"
 
 
 def edge(path, text, side):
-    return one_line(path, text, rf"FLW-0203\] {side} edge:", rf"{side} edge: (\d+) pins on (\d+) slots of ")
+    return one_line(path, text, rf"FLW-0203\] {side} edge:",
+                    rf"{side} edge: (\d+) pins on (\d+) slots of ")
 
 
 def lef_sizes(paths):
@@ -157,7 +158,8 @@ def die(core):
 def top_die(bank, xbar, cfg):
     margin = cfg["CORE_MARGIN"]
     band = snap(cfg["BAND_HEIGHT"], ROW_UM)
-    west, channel, east = (snap(cfg[key], SITE_UM) for key in ("WEST_WIDTH", "CHANNEL_WIDTH", "EAST_WIDTH"))
+    west, channel, east = (snap(cfg[key], SITE_UM)
+                           for key in ("WEST_WIDTH", "CHANNEL_WIDTH", "EAST_WIDTH"))
     row_y = snap(margin + band, MACRO_Y_UM)
     core_y = margin + snap(row_y + bank[1] + band - margin, ROW_UM)
     column_x = snap(margin + west, MACRO_X_UM)
@@ -178,7 +180,8 @@ def close(got, want, text):
 
 def main():
     parser = argparse.ArgumentParser()
-    for name in ("bank-log", "xbar-log", "top-log", "top-config", "sram-lef", "bank-netlist", "xbar-netlist"):
+    for name in ("bank-log", "xbar-log", "top-log", "top-config", "sram-lef", "bank-netlist",
+                 "xbar-netlist"):
         parser.add_argument(f"--{name}", required=True)
     parser.add_argument("--cell-lef", action="append", required=True)
     parser.add_argument("out")
@@ -210,7 +213,8 @@ def main():
     for path, logged in ((args.bank_netlist, (cell, macro)), (args.xbar_netlist, (xcell, 0.0))):
         area = netlist_area(path, sizes)
         if any(abs(a - b) > AREA_ROUND_UM2 + 1e-6 for a, b in zip(area, logged)):
-            fail(f"{path}: cells {area[0]:.2f} um2, macros {area[1]:.2f} um2, log {logged[0]} and {logged[1]}")
+            fail(f"{path}: cells {area[0]:.2f} um2, macros {area[1]:.2f} um2 "
+                 f"against {logged[0]} and {logged[1]} um2 logged")
 
     # 2. The arithmetic gives back the floorplans in use.
     given = {}
@@ -218,7 +222,8 @@ def main():
     xbar_now = xbar_core(xcell, IN_USE["lce_xbar"], crossing)
     for level, core, logged in (("lce_bank", bank_now, bank_log), ("lce_xbar", xbar_now, xbar_log)):
         outline = die(core)
-        given[level] = close([um(v) for v in outline], logged[0:2], f"{level} die at {IN_USE[level]:.0%}")
+        given[level] = close([um(v) for v in outline], logged[0:2],
+                             f"{level} die at {IN_USE[level]:.0%}")
         close([um(v) for v in core], logged[2:4], f"{level} core at {IN_USE[level]:.0%}")
     close(bank_log[0:2], top_parts[0:2], "lce_bank die read by the top")
     close(xbar_log[0:2], top_parts[2:4], "lce_xbar die read by the top")
@@ -237,7 +242,8 @@ def main():
         checks.append(("fits       " if ok else "DOES NOT FIT ") + text)
 
     check(bank[1] >= stack + 2 * BAND_MIN_DBU, f"lce_bank FLW-0303: core {um(bank[1]):.3f} um tall, "
-          f"{copies} x {sram_h} um stack and two {um(BAND_MIN_DBU)} um bands need {um(stack + 2 * BAND_MIN_DBU):.3f} um")
+          f"{copies} x {sram_h} um stack and two {um(BAND_MIN_DBU)} um bands need "
+          f"{um(stack + 2 * BAND_MIN_DBU):.3f} um")
     span_now = bank_now[0] - 2 * tcl_round(sram_w * DBU) - 2 * HALO_DBU
     span = bank[0] - 2 * tcl_round(sram_w * DBU) - 2 * HALO_DBU
     for side, (pins, slots) in bank_pins.items():
@@ -248,7 +254,8 @@ def main():
     for side, (pins, slots) in xbar_pins.items():
         have = int(slots * xbar[1] / xbar_now[1])
         need = max(need, snap_up(pins * um(xbar_now[1]) / slots, ROW_PAIR_UM))
-        check(pins <= have, f"lce_xbar {side} edge: {pins:.0f} pins, {have} slots on the {um(xbar[1]):.3f} um "
+        check(pins <= have, f"lce_xbar {side} edge: {pins:.0f} pins, {have} slots on the "
+              f"{um(xbar[1]):.3f} um "
               f"core height ({slots:.0f} on {um(xbar_now[1]):.3f} um logged)")
     check(xbar_die[1] <= bank_die[1], f"top row: lce_xbar {xbar_die[1]:.3f} um tall in the "
           f"{bank_die[1]:.3f} um row of the banks")
@@ -267,7 +274,8 @@ def main():
          util(bank, cell + macro), f"{size(bank_log[0:2])} (41%)"),
         ("lce_xbar", "50%", f"{xcell:,.1f}", size([um(v) for v in xbar]), size(xbar_die),
          util(xbar, xcell), f"{size(xbar_log[0:2])} (22%)"),
-        ("lce_xbar", "pins", f"{xcell:,.1f}", size([um(v) for v in pin_bound]), size([um(v) for v in die(pin_bound)]),
+        ("lce_xbar", "pins", f"{xcell:,.1f}", size([um(v) for v in pin_bound]),
+         size([um(v) for v in die(pin_bound)]),
          util(pin_bound, xcell), "smallest core whose west and east edges hold their pins"),
         ("lce_top", "-", "-", "-", size(top), f"{top[0] / top[1]:.2f}:1", f"{size(top_log)} "
          f"({top_log[0] / top_log[1]:.2f}:1)"),
@@ -280,7 +288,8 @@ def main():
         f"logic column {um(bank[0]) - 2 * sram_w:.3f} um, cells and macros / {RULE['lce_bank']:.2f}",
         f"lce_xbar: {xcell:,.1f} um2 of cells, {crossing:,.0f} crossing bits set the width, height from "
         f"cells / {RULE['lce_xbar']:.2f}",
-        f"lce_top: margin {cfg['CORE_MARGIN']} um, bands {cfg['BAND_HEIGHT']} um, west {cfg['WEST_WIDTH']} um, "
+        f"lce_top: margin {cfg['CORE_MARGIN']} um, bands {cfg['BAND_HEIGHT']} um, "
+        f"west {cfg['WEST_WIDTH']} um, "
         f"channels {cfg['CHANNEL_WIDTH']} um, east {cfg['EAST_WIDTH']} um; partitions at x "
         + ", ".join(f"{x:.3f}" for x in origins) + " um",
         f"lce_top with the crossbar at its pin bound: {size(top_pin_bound)} um",
