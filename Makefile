@@ -11,7 +11,7 @@ include flow/flat.mk
 LEVELS := lce_bank lce_xbar lce_top
 
 .PHONY: help lock bench coverage mutants latency early early-lce_bank early-lce_xbar early-lce_top \
-	check-floorplan check-floorplan-all selftest selftest-top chain-flush chain-flush-lce_bank chain-flush-lce_xbar \
+	check-floorplan check-floorplan-all selftest selftest-top outline selftest-outline chain-flush chain-flush-lce_bank chain-flush-lce_xbar \
 	selftest-chain-flush ci place signoff signoff-lce_bank signoff-lce_xbar \
 	signoff-lce_top clean
 
@@ -19,6 +19,7 @@ help:
 	@echo "make ci          what CI runs: lock, bench, mutants, bank placement, early sign-off, floorplan checks"
 	@echo "make bench       signoff bench runs on the RTL"
 	@echo "make latency     compare latency of every port-bank pair (runs/latency_pairs.txt)"
+	@echo "make outline     partition and top outline at the utilisation rule (runs/outline_freeze.txt)"
 	@echo "make chain-flush scan chain flush of the partitions' routed netlists (-j2: both at once)"
 	@echo "make place       every level through placement"
 	@echo "make signoff     every level and every check (hours)"
@@ -72,6 +73,23 @@ selftest:
 
 selftest-top: build/lce_top/4_place.odb
 	scripts/selftest_top.sh
+
+# Outline at RTL freeze: partitions at the utilisation rule (53%, 50%) and the top around them,
+# from the partitions' floorplan logs and synthesis netlists and the top's floorplan log. They
+# are read as they stand, not made: as prerequisites, a missing one would start synthesis. The
+# script fails on a missing input.
+OUTLINE_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+OUTLINE_ARGS = --bank-log build/lce_bank/2_floorplan.log --xbar-log build/lce_xbar/2_floorplan.log \
+	--top-log build/lce_top/2_1_floorplan.log --top-config flow/lce_top/config.mk \
+	--bank-netlist build/lce_bank/1_synth.v --xbar-netlist build/lce_xbar/1_synth.v \
+	--sram-lef $(OUTLINE_LEFS)/fakeram7_64x256.lef \
+	$(foreach vt,L R SL,--cell-lef $(OUTLINE_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+outline:
+	python3 scripts/outline.py $(OUTLINE_ARGS) runs/outline_freeze.txt
+
+selftest-outline:
+	scripts/selftest_outline.sh $(OUTLINE_ARGS)
 
 # Scan shift of each partition's routed netlist on the cell models. Not in ci: the bank takes
 # 253 s beside the crossbar's 90 s (runs CF1, CF2), the self-test 99 s (CF3). The netlists are read
