@@ -175,7 +175,8 @@ def close(got, want, text):
     # Within one site across and one row up, the top floorplan's grids.
     if abs(got[0] - want[0]) > SITE_UM + 1e-9 or abs(got[1] - want[1]) > ROW_UM + 1e-9:
         fail(f"{text}: {got[0]:.3f} x {got[1]:.3f} um given, {want[0]:.3f} x {want[1]:.3f} um logged")
-    return f"{got[0]:.3f} x {got[1]:.3f} um, as logged"
+    exact = abs(got[0] - want[0]) < 0.0005 and abs(got[1] - want[1]) < 0.0005
+    return f"{got[0]:.3f} x {got[1]:.3f} um, " + ("as logged" if exact else "within a site or row of it")
 
 
 def main():
@@ -227,7 +228,8 @@ def main():
         close([um(v) for v in core], logged[2:4], f"{level} core at {IN_USE[level]:.0%}")
     close(bank_log[0:2], top_parts[0:2], "lce_bank die read by the top")
     close(xbar_log[0:2], top_parts[2:4], "lce_xbar die read by the top")
-    given["lce_top"] = close(top_die(bank_log[0:2], xbar_log[0:2], cfg)[0], top_log, "lce_top die")
+    top_now, origins_now = top_die(bank_log[0:2], xbar_log[0:2], cfg)
+    given["lce_top"] = close(top_now, top_log, "lce_top die")
 
     # 3. The outline at the utilisation rule.
     bank = bank_core(cell + macro, RULE["lce_bank"], LOGIC_PLAN_UM, sram_w, sram_h)
@@ -268,17 +270,22 @@ def main():
     def size(pair):
         return f"{pair[0]:.3f} x {pair[1]:.3f}"
 
+    def change(new, old):
+        return f"{new[0] * new[1] / (old[0] * old[1]) - 1:+.1%}"
+
+    margin = cfg["CORE_MARGIN"]
     rows = [
-        ("Level", "Rule", "Area um2", "Core um", "Die um", "Util.", "Die in use um"),
+        ("Level", "Rule", "Area um2", "Core um", "Die um", "Util.", "Die in use um", "Die area"),
         ("lce_bank", "53%", f"{cell + macro:,.1f}", size([um(v) for v in bank]), size(bank_die),
-         util(bank, cell + macro), f"{size(bank_log[0:2])} (41%)"),
+         util(bank, cell + macro), f"{size(bank_log[0:2])} (41%)", change(bank_die, bank_log)),
         ("lce_xbar", "50%", f"{xcell:,.1f}", size([um(v) for v in xbar]), size(xbar_die),
-         util(xbar, xcell), f"{size(xbar_log[0:2])} (22%)"),
+         util(xbar, xcell), f"{size(xbar_log[0:2])} (22%)", change(xbar_die, xbar_log)),
         ("lce_xbar", "pins", f"{xcell:,.1f}", size([um(v) for v in pin_bound]),
-         size([um(v) for v in die(pin_bound)]),
-         util(pin_bound, xcell), "smallest core whose west and east edges hold their pins"),
-        ("lce_top", "-", "-", "-", size(top), f"{top[0] / top[1]:.2f}:1", f"{size(top_log)} "
-         f"({top_log[0] / top_log[1]:.2f}:1)"),
+         size([um(v) for v in die(pin_bound)]), util(pin_bound, xcell), f"{size(xbar_log[0:2])} (22%)",
+         change([um(v) for v in die(pin_bound)], xbar_log)),
+        ("lce_top", "-", "-", size([top[0] - 2 * margin, top[1] - 2 * margin]), size(top),
+         f"{top[0] / top[1]:.2f}:1", f"{size(top_log)} ({top_log[0] / top_log[1]:.2f}:1)",
+         change(top, top_log)),
     ]
     widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
     lines = ["  ".join(cell_text.ljust(w) for cell_text, w in zip(row, widths)).rstrip() for row in rows]
@@ -292,7 +299,10 @@ def main():
         f"west {cfg['WEST_WIDTH']} um, "
         f"channels {cfg['CHANNEL_WIDTH']} um, east {cfg['EAST_WIDTH']} um; partitions at x "
         + ", ".join(f"{x:.3f}" for x in origins) + " um",
+        "lce_xbar pins: the smallest core whose west and east edges hold their pins",
         f"lce_top with the crossbar at its pin bound: {size(top_pin_bound)} um",
+        f"u_bank3's centre, its logic column's, at x {origins[4] + bank_die[0] / 2:.1f} um "
+        f"({origins_now[4] + bank_log[0] / 2:.1f} um in use)",
         "",
         "Checks at the rule's outline:",
     ] + [f"  {text}" for text in checks] + [
