@@ -152,6 +152,95 @@ top joins from M6. They cross the SRAMs and take vias to the SRAMs' M4 supply
 stripes. Taps stand every 25 um in each row, alternating between rows, which
 leaves every cell within 12.5 um of a tap, against the kit's 30 um.
 
+1.5 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statement of work's utilisation rule, 53% for ``lce_bank`` and 50% for
+``lce_xbar``, applied to the synthesis of the RTL frozen at ``a73bfea``, by
+the arithmetic of the three floorplan scripts (``make outline``). The bank
+takes the plan's logic column of 76 um, the crossbar keeps the width that its
+2,200 crossing bits set (section 1.2), and the top places the partitions as
+its floorplan does, between bands of 30.24 um, with channels of 10.8 um, the
+west region of 35.1 um for the controller and table and an east margin of
+8.1 um.
+
+1. Inputs: the floorplan logs of R6 (bank) and R5 (crossbar) and the top's
+   floorplan of the RTL of ``a73bfea``. The partitions' RTL last changed in
+   ``620edbf`` (bank) and ``19bd4fb`` (crossbar), before their synthesis; the
+   logs' areas equal those of the synthesis netlists by the LEF sizes,
+   6,544.2 um2 of cells and 9,336.6 um2 of SRAMs, and 3,643.7 um2.
+2. The same arithmetic at 41% with the 116 um column, at 22%, and with the
+   partitions in use gives back the dies in use, 184.680 x 214.380 um,
+   111.888 x 153.360 um and 939.708 x 277.020 um, to the nm. The script
+   fails on each of 7 spoiled inputs (``make selftest-outline``), among them
+   a bank log without its FLW-0304 line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rule
+     - Core
+     - Die
+     - Utilisation
+     - Die in use
+     - Die area
+   * - ``lce_bank``
+     - 53%, logic column 76 um
+     - 142.506 x 210.600 um
+     - 144.666 x 212.760 um
+     - 52.9%
+     - 184.680 x 214.380 um, 41%
+     - -22.3%
+   * - ``lce_xbar``
+     - 50%
+     - 109.728 x 66.420 um
+     - 111.888 x 68.580 um
+     - 50.0%
+     - 111.888 x 153.360 um, 22%
+     - -55.3%
+   * - ``lce_xbar``
+     - smallest core whose west and east edges hold their pins
+     - 109.728 x 108.000 um
+     - 111.888 x 110.160 um
+     - 30.7%
+     - 111.888 x 153.360 um, 22%
+     - -28.2%
+   * - ``lce_top``
+     - partitions at 53% and 50%
+     - 777.276 x 273.240 um
+     - 779.436 x 275.400 um, 2.83:1
+     - \-
+     - 939.708 x 277.020 um, 3.39:1
+     - -17.5%
+
+Findings:
+
+1. The bank fits at 53% with the 76 um column. The area sets a core 210.6 um
+   tall, 61.6 um more than the 140.4 um SRAM stack and its two 4.32 um bands
+   need (FLW-0303), and the 73.8 um between the halos keeps about 1,692 pin
+   slots for 328 pins at the north end and 335 at the south. What binds is
+   wire, not area: at 53% and 76 um the first RTL did not route (R1). The
+   outline has not been routed on the frozen RTL, whose accumulators add in
+   place.
+2. The crossbar does not fit at 50%. The 66.42 um core gives its west and
+   east edges 691 M4 pin slots (every other 0.048 um track) each, for 1,120
+   slot pins each: the floorplan would stop at FLW-0202. The pin edges bind;
+   the smallest core that holds them is 108.0 um tall, 30.7%. The slot words
+   run across the block (section 1.2), so at 50% their share of the
+   horizontal tracks would be about 2.3 times the 72% that R4 expects at
+   151.2 um, more than the tracks (estimate, not routed).
+3. The top's row is as tall as a bank, so the crossbar's height does not
+   change it: 779.436 x 275.400 um at either crossbar height, 160.272 um
+   narrower and 1.620 um lower than in use. ``u_bank3``'s logic column
+   moves from 838.4 um to 697.9 um from the west edge, still more than the
+   650 um link of section 3, so the top's registers along the strip stay.
+4. Against the floorplans in use, the rule's outline saves 22.3% of the
+   bank's die, 55.3% of the crossbar's (28.2% at its pin bound) and 17.5% of
+   the top's. No floorplan changes: the scripts keep 41% and 22%, at which
+   the partitions are routed (R5, R6), and the rule's figures stay missed, as
+   the Implementation plan, section 5, records.
+
 2. Wire delay
 -------------
 
