@@ -246,6 +246,8 @@ def main():
     check(bank[1] >= stack + 2 * BAND_MIN_DBU, f"lce_bank FLW-0303: core {um(bank[1]):.3f} um tall, "
           f"{copies} x {sram_h} um stack and two {um(BAND_MIN_DBU)} um bands need "
           f"{um(stack + 2 * BAND_MIN_DBU):.3f} um")
+    # Pins take every other track of their layers, clear of straps at a fixed pitch (Partition
+    # budgets, section 1.3), so an edge's slots scale with its span from those logged (FLW-0203).
     span_now = bank_now[0] - 2 * tcl_round(sram_w * DBU) - 2 * HALO_DBU
     span = bank[0] - 2 * tcl_round(sram_w * DBU) - 2 * HALO_DBU
     for side, (pins, slots) in bank_pins.items():
