@@ -16,6 +16,7 @@ global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_re
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+write_db $build/6_grt_first.odb
 
 # REPAIR AT GLOBAL ROUTE
 # The tree stage repairs on placement estimates. On the routed wires the first
@@ -27,6 +28,10 @@ report_worst_slack -min
 # at 65,534) during the repair (run T21b), as the bank's did (GRT-0229, R6).
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+# Hold is repaired on placement estimates, as at the tree: on the global route's
+# parasitics the resizer ran 25 minutes without ending its first pass over 1,321
+# hold endpoints (run T21b).
+estimate_parasitics -placement
 if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) } message] } {
   puts "hold repair stopped: $message"
 }
