@@ -48,10 +48,15 @@ reason = "outside pin, sampled by a two-flop synchroniser in each clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.req_q", "u_ctrl.u_cmd.ack_q"]
+from = ["u_ring_node.req_o", "u_ctrl.u_cmd.ack_o"]
 reason = "four-phase request and acknowledge between ring_clk and clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.cmd_op_q", "u_ring_node.arg_q", "u_ctrl.u_cmd.answer_busy_q", "u_ctrl.u_cmd.answer_value_q"]
+from = ["u_ring_node.op_o", "u_ring_node.arg_o", "u_ctrl.u_cmd.answer_busy_o", "u_ctrl.u_cmd.answer_value_o"]
 reason = "command and answer fields held stable while the handshake that qualifies them is high"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan chain data, read by the partitions' chains only while scan_en shifts on the 10 ns shift clock; scan_en is held at 0 in func mode"
