@@ -2,11 +2,16 @@ source flow/scripts/session_lce_top.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clear_lce_top.tcl
 
-read_db $::env(TOP_BUILD)/5_cts.odb
+set build $::env(TOP_BUILD)
+# RESUME=grt starts at the detailed route from the saved 6_grt.odb: global
+# route and its repair take about 45 minutes here (run T21b).
+set resume [expr { [info exists ::env(RESUME)] && $::env(RESUME) eq "grt" }]
+read_db [expr { $resume ? "$build/6_grt.odb" : "$::env(TOP_BUILD)/5_cts.odb" }]
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
-set build $::env(TOP_BUILD)
+set_routing_layers -signal M2-M7 -clock M4-M7
+if { !$resume } {
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks from M4 (run T2); M8 and M9 carry power only.
@@ -45,6 +50,7 @@ report_checks -path_delay max -group_path_count 5
 report_tns -max
 report_tns -min
 write_db $build/6_grt.odb
+}
 
 # DETAILED ROUTE
 # ASAP7's technology LEF has no antenna rules, so no antenna repair runs.
