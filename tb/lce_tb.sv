@@ -2018,11 +2018,21 @@ module lce_tb;
   // bit of any entry of any bank that is lost, inverted or read as unequal
   // turns it into a reissue (R16, R17). The last pass writes 1 to AccWordsMax
   // words of random data in each bank, each in a random half, so that every
-  // entry of every bank adds counts of varied size (up to about 5,600 changed
-  // bits, every bit of the low 12 set and cleared). The table keeps the
-  // four banks' sum as the last mismatch; each group's entry is read and
-  // compared with the model (R16).
-  localparam int AccWordsMax = 40;
+  // bit of the low 12 of every entry of every bank is set and cleared, and
+  // beside them words that invert the third pass's word in that bank (256
+  // changed bits each), AccFlipBase to AccFlipBase + AccFlipSpread - 1 of
+  // them less half the random count: each bank's entry ends between about
+  // 12,500 and 15,000 (0x3000 to 0x3fff, bits 12 and 13 set; six standard
+  // deviations of the random words' count inside) and the four banks' sum
+  // below 65,535, so that a bit of any bank's entry that is lost shows in the
+  // sum. The table keeps that sum as the last mismatch; each group's entry is
+  // read and compared with the model (R16). Bits 14 and 15 of an entry are
+  // set only by the saturation sweep's 32 entries: every entry would need
+  // four reads of its own (about 600 ring cycles a group).
+  localparam int AccWordsMax   = 40;
+  localparam int AccFlipBase   = 50;          // 256 x 50 = 12,800 bits, the lower bound with no random word
+  localparam int AccFlipSpread = 8;
+  localparam int AccBankLow    = 16'h3000;    // bits 12 and 13 set
 
   task automatic accum_sweep();
     int          start = core_cycle;
@@ -2032,8 +2042,10 @@ module lce_tb;
     for (int b = 0; b < NumGroups / SweepGroups; b++) begin
       int groups [$];
       int prior [$];
-      int mark3 [SweepGroups];
-      int lo = core_cycle + 4;
+      int                  mark3 [SweepGroups];
+      int                  flip_slot [SweepGroups][NumBanks];    // the third pass's word in each bank
+      logic [WordBits-1:0] flip_data [SweepGroups][NumBanks];
+      int                  lo = core_cycle + 4;
       plan_busy.delete();
       for (int n = 0; n < SweepGroups; n++) begin
         plan_word_t          ws [$];
@@ -2055,6 +2067,8 @@ module lce_tb;
         for (int k = 0; k < NumBanks; k++) begin
           int s = 2 * k + rng.below(2);
           ws.push_back(plan_word(s, n, first[s]));
+          flip_slot[n][k] = s;
+          flip_data[n][k] = ~first[s];
         end
         plan_shuffle(ws);
         ws.push_back(plan_word(last, n, first[last]));
@@ -2064,7 +2078,9 @@ module lce_tb;
         plan_word_t ws [$];
         for (int k = 0; k < NumBanks; k++) begin
           int count = 1 + rng.below(AccWordsMax);
+          int flips = AccFlipBase + rng.below(AccFlipSpread) - count / 2;
           for (int m = 0; m < count; m++) ws.push_back(plan_word(2 * k + rng.below(2), n, rng.word()));
+          for (int m = 0; m < flips; m++) ws.push_back(plan_word(flip_slot[n][k], n, flip_data[n][k]));
         end
         plan_shuffle(ws);
         void'(plan_pass(groups[n], mark3[n] + 1, ws, 0));
@@ -2075,6 +2091,9 @@ module lce_tb;
           fail("R22", $sformatf("group %0d: third pass repeats the first in every bank, decided %0d, expected repeat",
                                 groups[n], decision_history[groups[n]][prior[n] + 2]));
         else repeats++;
+        if (model.entry_mismatch[groups[n]] < NumBanks * AccBankLow || model.entry_mismatch[groups[n]] >= MismatchMax)
+          fail("bench", $sformatf("group %0d: model's last mismatch %0d, outside %0d to %0d", groups[n],
+                                  model.entry_mismatch[groups[n]], NumBanks * AccBankLow, MismatchMax - 1));
         read_entry(groups[n], ExpDone, "R16", value);
         total += model.entry_mismatch[groups[n]];
       end
