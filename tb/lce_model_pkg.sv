@@ -558,10 +558,12 @@ package lce_model_pkg;
 
     // The queue is a register FIFO: an entry can leave from the cycle after it
     // was written, and arriving marks see the queue as it stands, the head that
-    // leaves in this cycle included.
+    // leaves in this cycle included, for merging; for room they see it without
+    // that head, whose entry is free for marks of the same cycle (R12, R13).
     function void queue_step(int marks [$], int xo);
       bit spacing_ok = last_bcast <= xo - 2;
       int start_size = queue_grp.size();
+      int leaving    = (start_size > 0 && spacing_ok) ? 1 : 0;
 
       if (start_size == 0 && marks.size() == 1 && spacing_ok) begin
         broadcast(marks[0], cycle, 1'b0, xo);
@@ -573,7 +575,7 @@ package lce_model_pkg;
         status_spacing = 1'b1;
         foreach (queue_grp[j]) if (queue_grp[j] == marks[i]) merged = 1'b1;
         if (merged) continue;
-        if (queue_grp.size() >= EopQueueDepth) begin
+        if (queue_grp.size() - leaving >= EopQueueDepth) begin
           note_overflow(xo);
           continue;
         end

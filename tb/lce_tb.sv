@@ -1135,6 +1135,42 @@ module lce_tb;
     if (decision_count[spacing_group(1)] != prior[1]) fail("R13", "a mark beyond a full queue was kept");
     read_status("R13", 0, value);
     if (value[1] !== 1'b1) fail("R13", "overflow flag not set by a full queue");
+
+    queue_match();
+  endtask
+
+  // QUEUE MATCH
+  // R12 for every port against every entry: marks of eight groups in one
+  // cycle fill the eight entries in port order; in the next cycle the head
+  // leaves and one mark on port p is compared with every entry. It is of
+  // entry k's group (k = 0 to 7: merged into the broadcast that leaves, or
+  // into the entry that waits) or of a ninth group (it enters behind the
+  // seven that stay; with the head gone the queue is not full, R13). Each
+  // group must be decided once: a merge taken for a new entry decides twice,
+  // a new group taken for queued is never decided.
+  localparam int QueueGroup = 8'h48;          // 0x48 to 0x50, apart from the spacing groups
+  localparam int QueueLine  = 26;
+  localparam int QueueRound = 24;             // nine broadcasts two cycles apart, then idle
+
+  task automatic queue_match();
+    int start = core_cycle;
+    int prior [9];
+    for (int p = 0; p < NumPorts; p++) begin
+      for (int k = 0; k <= 8; k++) begin
+        int c = core_cycle + 2;
+        foreach (prior[n]) prior[n] = decision_count[QueueGroup + n];
+        for (int q = 0; q < NumPorts; q++) put(c, q, make_word(QueueGroup + q, q, QueueLine, rng.word(), 1'b1));
+        put(c + 1, p, make_word(QueueGroup + k, p, QueueLine + 1, rng.word(), 1'b1));
+        wait_until(c + QueueRound + DecisionLatency);
+        foreach (prior[n]) begin
+          int want = (n < 8 || k == 8) ? 1 : 0;
+          if (decision_count[QueueGroup + n] - prior[n] != want)
+            fail("R12", $sformatf("port %0d, mark of entry %0d's group: group %0h decided %0d times, expected %0d",
+                                  p, k, QueueGroup + n, decision_count[QueueGroup + n] - prior[n], want));
+        end
+      end
+    end
+    note($sformatf("queue match: %0d marks against a full queue in %0d cycles", NumPorts * 9, core_cycle - start));
   endtask
 
   // LIMITS
