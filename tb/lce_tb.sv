@@ -889,6 +889,42 @@ module lce_tb;
     expect_kind(GroupA, DecCommit, "R23", "after reset");
 
     loss_sweep();
+    first_loser_sweep();
+  endtask
+
+  // FIRST LOSER
+  // R9 at every slot and port: words of three groups at one slot on ports
+  // p - 2, p - 1 and p (p = 2 to 7), and of two on ports 6 and 7. The status
+  // read after each must report the second lowest port, its slot and its
+  // group as the first collision, and one loser per word beyond the first
+  // (R8): a third word taken for a loser, or a slot's loser lost or taken
+  // from another slot, changes the port, the group or the slot.
+  localparam int FirstLine = 36;              // above the collision run's passes
+
+  task automatic first_loser_sweep();
+    logic [39:0] value;
+    int          start = core_cycle;
+    read_status("R9", 0, value);
+    for (int s = 0; s < NumSlots; s++) begin
+      for (int p = 2; p <= NumPorts; p++) begin
+        int c      = core_cycle + 2;
+        int second = (p < NumPorts) ? p - 1 : NumPorts - 1;
+        int words  = (p < NumPorts) ? 3 : 2;
+        int grp [3];
+        for (int n = 0; n < words; n++) begin
+          grp[n] = rng.below(NumGroups);
+          put(c, second - 1 + n, make_word(grp[n], s, FirstLine, rng.word(), 1'b0));
+        end
+        wait_cycles(12);
+        read_status("R9", 0, value);
+        if (value[3] !== 1'b1 || value[23:8] != words - 1 || value[26:24] != second || value[29:27] != s ||
+            value[39:32] != grp[1])
+          fail("R9", $sformatf("slot %0d, ports %0d to %0d: status %h, expected count %0d, first port %0d, group %0h",
+                               s, second - 1, second - 2 + words, value, words - 1, second, grp[1]));
+      end
+    end
+    note($sformatf("first loser: %0d collisions, each read alone, in %0d cycles", NumSlots * (NumPorts - 1),
+                   core_cycle - start));
   endtask
 
   // LOSS SWEEP
