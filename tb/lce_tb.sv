@@ -1989,12 +1989,18 @@ module lce_tb;
   endfunction
 
   // A pass of group g from cycle lo on; the last word carries the mark, at
-  // least gap cycles after every other word. Returns the mark's cycle.
+  // least gap cycles after every other word. Returns the mark's cycle. Every
+  // cycle of a slot from lo up to its last word placed is busy, so its next
+  // word's search starts after that word: the same cycles as a search from
+  // lo, without scanning them again for every word.
   function automatic int plan_pass(int g, int lo, plan_word_t words [$], int gap);
     int last = lo;
     int c;
+    int from [NumSlots];
+    foreach (from[s]) from[s] = lo;
     for (int n = 0; n + 1 < words.size(); n++) begin
-      c = plan_place(lo, g, words[n], 1'b0);
+      c = plan_place(from[words[n].slot], g, words[n], 1'b0);
+      from[words[n].slot] = c + 1;
       if (c + gap > last) last = c + gap;
     end
     if (plan_last_mark + 2 > last) last = plan_last_mark + 2;
