@@ -889,6 +889,42 @@ module lce_tb;
     expect_kind(GroupA, DecCommit, "R23", "after reset");
 
     loss_sweep();
+    first_loser_sweep();
+  endtask
+
+  // FIRST LOSER
+  // R9 at every slot and port: words of three groups at one slot on ports
+  // p - 2, p - 1 and p (p = 2 to 7), and of two on ports 6 and 7. The status
+  // read after each must report the second lowest port, its slot and its
+  // group as the first collision, and one loser per word beyond the first
+  // (R8): a third word taken for a loser, or a slot's loser lost or taken
+  // from another slot, changes the port, the group or the slot.
+  localparam int FirstLine = 36;              // above the collision run's passes
+
+  task automatic first_loser_sweep();
+    logic [39:0] value;
+    int          start = core_cycle;
+    read_status("R9", 0, value);
+    for (int s = 0; s < NumSlots; s++) begin
+      for (int p = 2; p <= NumPorts; p++) begin
+        int c      = core_cycle + 2;
+        int second = (p < NumPorts) ? p - 1 : NumPorts - 1;
+        int words  = (p < NumPorts) ? 3 : 2;
+        int grp [3];
+        for (int n = 0; n < words; n++) begin
+          grp[n] = rng.below(NumGroups);
+          put(c, second - 1 + n, make_word(grp[n], s, FirstLine, rng.word(), 1'b0));
+        end
+        wait_cycles(12);
+        read_status("R9", 0, value);
+        if (value[3] !== 1'b1 || value[23:8] != words - 1 || value[26:24] != second || value[29:27] != s ||
+            value[39:32] != grp[1])
+          fail("R9", $sformatf("slot %0d, ports %0d to %0d: status %h, expected count %0d, first port %0d, group %0h",
+                               s, second - 1, second - 2 + words, value, words - 1, second, grp[1]));
+      end
+    end
+    note($sformatf("first loser: %0d collisions, each read alone, in %0d cycles", NumSlots * (NumPorts - 1),
+                   core_cycle - start));
   endtask
 
   // LOSS SWEEP
@@ -1135,6 +1171,42 @@ module lce_tb;
     if (decision_count[spacing_group(1)] != prior[1]) fail("R13", "a mark beyond a full queue was kept");
     read_status("R13", 0, value);
     if (value[1] !== 1'b1) fail("R13", "overflow flag not set by a full queue");
+
+    queue_match();
+  endtask
+
+  // QUEUE MATCH
+  // R12 for every port against every entry: marks of eight groups in one
+  // cycle fill the eight entries in port order; in the next cycle the head
+  // leaves and one mark on port p is compared with every entry. It is of
+  // entry k's group (k = 0 to 7: merged into the broadcast that leaves, or
+  // into the entry that waits) or of a ninth group (it enters behind the
+  // seven that stay; with the head gone the queue is not full, R13). Each
+  // group must be decided once: a merge taken for a new entry decides twice,
+  // a new group taken for queued is never decided.
+  localparam int QueueGroup = 8'h48;          // 0x48 to 0x50, apart from the spacing groups
+  localparam int QueueLine  = 26;
+  localparam int QueueRound = 24;             // nine broadcasts two cycles apart, then idle
+
+  task automatic queue_match();
+    int start = core_cycle;
+    int prior [9];
+    for (int p = 0; p < NumPorts; p++) begin
+      for (int k = 0; k <= 8; k++) begin
+        int c = core_cycle + 2;
+        foreach (prior[n]) prior[n] = decision_count[QueueGroup + n];
+        for (int q = 0; q < NumPorts; q++) put(c, q, make_word(QueueGroup + q, q, QueueLine, rng.word(), 1'b1));
+        put(c + 1, p, make_word(QueueGroup + k, p, QueueLine + 1, rng.word(), 1'b1));
+        wait_until(c + QueueRound + DecisionLatency);
+        foreach (prior[n]) begin
+          int want = (n < 8 || k == 8) ? 1 : 0;
+          if (decision_count[QueueGroup + n] - prior[n] != want)
+            fail("R12", $sformatf("port %0d, mark of entry %0d's group: group %0h decided %0d times, expected %0d",
+                                  p, k, QueueGroup + n, decision_count[QueueGroup + n] - prior[n], want));
+        end
+      end
+    end
+    note($sformatf("queue match: %0d marks against a full queue in %0d cycles", NumPorts * 9, core_cycle - start));
   endtask
 
   // LIMITS
@@ -1917,12 +1989,18 @@ module lce_tb;
   endfunction
 
   // A pass of group g from cycle lo on; the last word carries the mark, at
-  // least gap cycles after every other word. Returns the mark's cycle.
+  // least gap cycles after every other word. Returns the mark's cycle. Every
+  // cycle of a slot from lo up to its last word placed is busy, so its next
+  // word's search starts after that word: the same cycles as a search from
+  // lo, without scanning them again for every word.
   function automatic int plan_pass(int g, int lo, plan_word_t words [$], int gap);
     int last = lo;
     int c;
+    int from [NumSlots];
+    foreach (from[s]) from[s] = lo;
     for (int n = 0; n + 1 < words.size(); n++) begin
-      c = plan_place(lo, g, words[n], 1'b0);
+      c = plan_place(from[words[n].slot], g, words[n], 1'b0);
+      from[words[n].slot] = c + 1;
       if (c + gap > last) last = c + gap;
     end
     if (plan_last_mark + 2 > last) last = plan_last_mark + 2;
@@ -2018,11 +2096,21 @@ module lce_tb;
   // bit of any entry of any bank that is lost, inverted or read as unequal
   // turns it into a reissue (R16, R17). The last pass writes 1 to AccWordsMax
   // words of random data in each bank, each in a random half, so that every
-  // entry of every bank adds counts of varied size (up to about 5,600 changed
-  // bits, every bit of the low 12 set and cleared). The table keeps the
-  // four banks' sum as the last mismatch; each group's entry is read and
-  // compared with the model (R16).
-  localparam int AccWordsMax = 40;
+  // bit of the low 12 of every entry of every bank is set and cleared, and
+  // beside them words that invert the third pass's word in that bank (256
+  // changed bits each), AccFlipBase to AccFlipBase + AccFlipSpread - 1 of
+  // them less half the random count: each bank's entry ends between about
+  // 12,500 and 15,000 (0x3000 to 0x3fff, bits 12 and 13 set; six standard
+  // deviations of the random words' count inside) and the four banks' sum
+  // below 65,535, so that a bit of any bank's entry that is lost shows in the
+  // sum. The table keeps that sum as the last mismatch; each group's entry is
+  // read and compared with the model (R16). Bits 14 and 15 of an entry are
+  // set only by the saturation sweep's 32 entries: every entry would need
+  // four reads of its own (about 600 ring cycles a group).
+  localparam int AccWordsMax   = 40;
+  localparam int AccFlipBase   = 50;          // 256 x 50 = 12,800 bits, the lower bound with no random word
+  localparam int AccFlipSpread = 8;
+  localparam int AccBankLow    = 16'h3000;    // bits 12 and 13 set
 
   task automatic accum_sweep();
     int          start = core_cycle;
@@ -2032,8 +2120,10 @@ module lce_tb;
     for (int b = 0; b < NumGroups / SweepGroups; b++) begin
       int groups [$];
       int prior [$];
-      int mark3 [SweepGroups];
-      int lo = core_cycle + 4;
+      int                  mark3 [SweepGroups];
+      int                  flip_slot [SweepGroups][NumBanks];    // the third pass's word in each bank
+      logic [WordBits-1:0] flip_data [SweepGroups][NumBanks];
+      int                  lo = core_cycle + 4;
       plan_busy.delete();
       for (int n = 0; n < SweepGroups; n++) begin
         plan_word_t          ws [$];
@@ -2055,6 +2145,8 @@ module lce_tb;
         for (int k = 0; k < NumBanks; k++) begin
           int s = 2 * k + rng.below(2);
           ws.push_back(plan_word(s, n, first[s]));
+          flip_slot[n][k] = s;
+          flip_data[n][k] = ~first[s];
         end
         plan_shuffle(ws);
         ws.push_back(plan_word(last, n, first[last]));
@@ -2064,7 +2156,9 @@ module lce_tb;
         plan_word_t ws [$];
         for (int k = 0; k < NumBanks; k++) begin
           int count = 1 + rng.below(AccWordsMax);
+          int flips = AccFlipBase + rng.below(AccFlipSpread) - count / 2;
           for (int m = 0; m < count; m++) ws.push_back(plan_word(2 * k + rng.below(2), n, rng.word()));
+          for (int m = 0; m < flips; m++) ws.push_back(plan_word(flip_slot[n][k], n, flip_data[n][k]));
         end
         plan_shuffle(ws);
         void'(plan_pass(groups[n], mark3[n] + 1, ws, 0));
@@ -2075,6 +2169,9 @@ module lce_tb;
           fail("R22", $sformatf("group %0d: third pass repeats the first in every bank, decided %0d, expected repeat",
                                 groups[n], decision_history[groups[n]][prior[n] + 2]));
         else repeats++;
+        if (model.entry_mismatch[groups[n]] < NumBanks * AccBankLow || model.entry_mismatch[groups[n]] >= MismatchMax)
+          fail("bench", $sformatf("group %0d: model's last mismatch %0d, outside %0d to %0d", groups[n],
+                                  model.entry_mismatch[groups[n]], NumBanks * AccBankLow, MismatchMax - 1));
         read_entry(groups[n], ExpDone, "R16", value);
         total += model.entry_mismatch[groups[n]];
       end
