@@ -100,8 +100,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "flat_sta: parasitic annotation report not parsed"
 }
-if {$unannotated || $partial} {
-  error "flat_sta: $unannotated drivers unannotated, $partial partially, in the $corner SPEFs"
+# The tree builder's dummy loads (clkload*) leave their output open: the
+# pin has no net and no wire to annotate (1,664 of them in run T20).
+# Only a driver with a load counts.
+set open 0
+set listed [lrange [split [lindex [regexp -inline {Found \d+ unannotated drivers\.\n(.*?)\nFound \d+ partially} $annotation] 1] "\n"] 0 end]
+foreach name $listed {
+  set name [string trim $name]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net]] == 1
+                     && [get_ports -quiet -of_objects $net] eq "")} {
+    incr open
+  }
+}
+puts "flat_sta: $open of $unannotated unannotated drivers drive no load"
+if {$unannotated - $open || $partial} {
+  error "flat_sta: [expr {$unannotated - $open}] drivers unannotated on nets, $partial partially, in the $corner SPEFs"
 }
 
 # CONSTRAINTS
