@@ -74,8 +74,9 @@ region ring_out [list [$last xMax] [$core yMin] [$core xMax] [$core yMax]] \
 # placement had diverged (GPL-0305, T9's trial); the cone in this box converges.
 # With their input logic in the region after the repair only, an unbuffered
 # wire cost -4.4 ns (T10); the wires are now repaired after the move. The
-# per-bank summary pipeline and readback registers stay out, to land along the
-# strip between the controller and their bank.
+# per-bank summary pipeline, readback request and readback answer registers
+# stay out: the first two land along the strip between the controller and
+# their bank, and the bank pipeline registers are moved onto that line below.
 proc controller_member { inst } {
   set name [$inst getName]
   if { [[$inst getMaster] isBlock] } {
@@ -84,7 +85,112 @@ proc controller_member { inst } {
   if { [string first u_ctrl. $name] != 0 && [string first u_core_reset_sync. $name] != 0 } {
     return 0
   }
+  if { [regexp {^u_ctrl\.u_cmd\.rb_(ack|busy|data)_q\\?\[} $name] } {
+    return 0
+  }
   return [expr { [string first .g_sum_pipe $name] < 0 && [string first .g_readback $name] < 0 }]
+}
+
+# The bank whose pipeline a cell belongs to, or -1: the controller's readback
+# answer registers (rb_ack_q, rb_busy_q and rb_data_q, 32 bits a bank) and the
+# summary pipeline g_sum_pipe with its clock gate. The database escapes the
+# brackets of a name.
+proc pipe_bank { name kind } {
+  if { $kind eq "readback" } {
+    if { [regexp {^u_ctrl\.u_cmd\.rb_data_q\\?\[(\d+)\\?\]} $name -> bit] } {
+      return [expr { $bit / 32 }]
+    }
+    if { [regexp {^u_ctrl\.u_cmd\.rb_(ack|busy)_q\\?\[(\d+)\\?\]} $name -> what bank] } {
+      return $bank
+    }
+    return -1
+  }
+  if { [regexp {^u_ctrl\.g_sum_pipe\\?\[(\d+)\\?\]\.} $name -> bank] } {
+    return $bank
+  }
+  return -1
+}
+
+# The incremental placement spreads cells to a uniform density along the strip
+# (T13), so each pipeline set is held where it was put, by name, since
+# repair_design resizes in place. A region of its own for each set made
+# Nesterov diverge (GPL-0305, T22's first try); the sets are held FIRM through
+# the incremental placement instead, and the legaliser places them from there.
+set pipe_cells {}
+proc hold_pipes { status } {
+  set block [ord::get_db_block]
+  foreach name $::pipe_cells {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+# BANK PIPELINE REGISTERS
+# Each bank's readback answer registers (the controller's rb_ack_q, rb_busy_q
+# and rb_data_q, fed from the bank's pins on its south edge) and its summary
+# pipeline (g_sum_pipe, from the pins on its north edge) are stages on the wire
+# between the bank and the controller. The placer is not timing-driven and sees
+# the same wire length anywhere on that line, and in T21 it left them at either
+# end: bank 3's rb_data_q inside the controller, 840 um from the bank's pins
+# with the bank's 505 ps clock-to-output in the same cycle (setup -216.1 ps at
+# SS, 135 endpoints), and bank 3's sum_pipe flops at x 11 to 26 um and 483 to
+# 510 um (924 ps of slew on the wire to one of them). After the first global
+# placement each set is moved into its band on that line, a fraction of the
+# way from the bank's pins to the controller's east edge (u_bank0's west edge):
+# 0.4 for the readback registers, whose first leg carries the bank's
+# clock-to-output, 0.5 for the summary pipeline. The cells are spread over the
+# band's middle rows, 2 um apart.
+proc place_pipes { kind pins fraction band } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west [[$block findInst u_bank0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach bank {0 1 2 3} {
+    set inst [$block findInst u_bank$bank]
+    set box [$inst getBBox]
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if { [regexp "^($pins)(\\\[\\d+\\\])?\$" [[$iterm getMTerm] getName]] } {
+        set pin [$iterm getBBox]
+        lappend xs [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+      }
+    }
+    if { ![llength $xs] } {
+      utl::error FLW 640 "u_bank$bank: no pin matches $pins"
+    }
+    set pin_x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set x [expr { round($pin_x - $fraction * ($pin_x - [$west xMin])) }]
+    if { $band eq "north" } {
+      set y [expr { ([$box yMax] + [$core yMax]) / 2 }]
+    } else {
+      set y [expr { ([$core yMin] + [$box yMin]) / 2 }]
+    }
+    set members {}
+    foreach cell [$block getInsts] {
+      if { [pipe_bank [$cell getName] $kind] == $bank } {
+        lappend members $cell
+      }
+    }
+    if { ![llength $members] } {
+      utl::error FLW 641 "u_bank$bank: no $kind pipeline cells"
+    }
+    # Eight cells a row, 2 um apart, two rows (0.54 um) apart.
+    set count 0
+    set rows [expr { ([llength $members] + 7) / 8 }]
+    foreach cell $members {
+      set cx [expr { $x + round((($count % 8) - 3.5) * 2.0 * $dbu) }]
+      set cy [expr { $y + round((($count / 8) - $rows / 2.0) * 0.54 * $dbu) }]
+      $cell setLocation $cx $cy
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+    lappend ::pipe_cells {*}[lmap cell $members { $cell getName }]
+    utl::info FLW 642 [format "u_bank%d %s pipeline: %d cells at x %.1f um (pins at %.1f um), y %.1f um" \
+      $bank $kind [llength $members] [expr { double($x) / $dbu }] [expr { double($pin_x) / $dbu }] \
+      [expr { double($y) / $dbu }]]
+  }
 }
 
 # The controller's registers and the combinational cells behind their data
@@ -231,6 +337,8 @@ region controller $controller_box $cone
 global_placement -density $density -pad_left 1 -pad_right 1
 
 drop_regions
+place_pipes readback {rb_ack|rb_busy|rb_data} 0.4 south
+place_pipes summary {sum_vld|sum_grp|sum_mismatch|sum_eq|sum_taint} 0.5 north
 
 # SCAN CHAINS
 # The top's own chains run from scan_in[k] to scan_out[k], k 0 to 6 on clk and
@@ -341,8 +449,10 @@ estimate_parasitics -placement
 repair_design
 release_partitions
 controller_region $controller_box $cone_names
+hold_pipes FIRM
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
 drop_regions
+hold_pipes PLACED
 
 # The incremental placement moves the placed cells too and leaves some
 # repeater chains bunched at one end (T14: a BUFx16f at u_bank3's rb_data
