@@ -693,7 +693,7 @@ proc hook_partition { iterm target } {
   set soonest inf
   foreach buffer $::trunk_buffers {
     lassign $buffer name bx by
-    set arrival [get_property [sta::find_pin $name/Y] arrival_max_rise]
+    set arrival [get_property [sta::find_pin ${name}_buf/Y] arrival_max_rise]
     set distance [expr { abs($bx - $x) + abs($by - $y) }]
     set predicted [expr { $arrival + 62.0 * max(1, ceil($distance / $::trunk_hop)) + 10.0 }]
     lappend candidates [list $name $bx $by $predicted $distance $arrival]
