@@ -16,7 +16,12 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Untouched nets keep their extracted wires; the resizer estimates the ones it changes
-# from placement (EST-0027), as in the ECO rounds of 'signoff help closing' (ECOs).
+# from placement, as in the ECO rounds of 'signoff help closing' (ECOs). Reading a SPEF
+# names no source for the resizer, which then falls back on wire load models (EST-0027,
+# crossbar run R6), and ASAP7's libraries have none: the nets of R6's 167 slew and 136
+# hold buffers were timed without wires. The estimate comes first, on the layer RC of
+# load_constraints, and the SPEF replaces it on every net, as on the top (run T21e).
+estimate_parasitics -placement
 load_routed_parasitics $build/6_eco_repair_before.spef
 report_routed_timing
 
