@@ -75,8 +75,8 @@ region ring_out [list [$last xMax] [$core yMin] [$core xMax] [$core yMax]] \
 # With their input logic in the region after the repair only, an unbuffered
 # wire cost -4.4 ns (T10); the wires are now repaired after the move. The
 # per-bank summary pipeline, readback request and readback answer registers
-# stay out: the first two land along the strip between the controller and
-# their bank, and the bank pipeline registers are moved onto that line below.
+# stay out: they are moved onto the line between the controller and their bank
+# below.
 proc controller_member { inst } {
   set name [$inst getName]
   if { [[$inst getMaster] isBlock] } {
@@ -92,8 +92,9 @@ proc controller_member { inst } {
 }
 
 # The bank whose pipeline a cell belongs to, or -1: the controller's readback
-# answer registers (rb_ack_q, rb_busy_q and rb_data_q, 32 bits a bank) and the
-# summary pipeline g_sum_pipe with its clock gate. The database escapes the
+# answer registers (rb_ack_q, rb_busy_q and rb_data_q, 32 bits a bank), the
+# readback request set g_readback with its clock gate, and the summary pipeline
+# g_sum_pipe with its clock gate. The database escapes the
 # brackets of a name.
 proc pipe_bank { name kind } {
   if { $kind eq "readback" } {
@@ -101,6 +102,12 @@ proc pipe_bank { name kind } {
       return [expr { $bit / 32 }]
     }
     if { [regexp {^u_ctrl\.u_cmd\.rb_(ack|busy)_q\\?\[(\d+)\\?\]} $name -> what bank] } {
+      return $bank
+    }
+    return -1
+  }
+  if { $kind eq "request" } {
+    if { [regexp {^u_ctrl\.u_cmd\.g_readback\\?\[(\d+)\\?\]\.} $name -> bank] } {
       return $bank
     }
     return -1
@@ -127,6 +134,56 @@ proc hold_pipes { status } {
   }
 }
 
+# The combinational cells that a set's own cells alone drive, directly or over
+# each other (tie cells count as the set's): synthesis names only registers and
+# gates, and left behind, bank 3's request decode (OR4, OR3, inverter) went
+# 500 um from its registers and back to its clock gate's enable (T22's second
+# tree stage: setup -433.0 ps).
+proc inner_logic { members } {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getId] 1
+  }
+  set added {}
+  set queue $members
+  while { [llength $queue] } {
+    set inst [lindex $queue end]
+    set queue [lreplace $queue end end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if { [dict exists $inside [$cell getId]] || [$master isBlock] || [$master isSequential] \
+          || ![$load isInputSignal] || [string match ICG* [$master getName]] } {
+          continue
+        }
+        set own 1
+        foreach input [$cell getITerms] {
+          if { ![$input isInputSignal] || [$input getNet] eq "NULL" } {
+            continue
+          }
+          set driver [[$input getNet] getFirstOutput]
+          if { $driver eq "NULL" || (![dict exists $inside [[$driver getInst] getId]] \
+            && ![string match TIE* [[[$driver getInst] getMaster] getName]]) } {
+            set own 0
+            break
+          }
+        }
+        if { $own } {
+          dict set inside [$cell getId] 1
+          lappend added $cell
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return $added
+}
+
 # BANK PIPELINE REGISTERS
 # Each bank's readback answer registers (the controller's rb_ack_q, rb_busy_q
 # and rb_data_q, fed from the bank's pins on its south edge) and its summary
@@ -140,7 +197,12 @@ proc hold_pipes { status } {
 # placement each set is moved into its band on that line, a fraction of the
 # way from the bank's pins to the controller's east edge (u_bank0's west edge):
 # 0.4 for the readback registers, whose first leg carries the bank's
-# clock-to-output, 0.5 for the summary pipeline. The cells are spread over the
+# clock-to-output, 0.5 for the summary pipeline. The readback request set
+# (g_readback: start copy, op and argument copies behind their gate, request
+# and fields) goes under the bank's request pins, where the controller's RTL
+# means it to sit (Readback registers, lce_ctrl_cmd): left along the strip, T22's
+# first tree stage found bank 1's set spread from x 11 to 485 um, a clone of its
+# clock gate at x 533 um, and the gate's enable 900 ps away (setup -123.6 ps). The cells are spread over the
 # band's middle rows, 2 um apart.
 proc place_pipes { kind pins fraction band } {
   set block [ord::get_db_block]
@@ -176,6 +238,7 @@ proc place_pipes { kind pins fraction band } {
     if { ![llength $members] } {
       utl::error FLW 641 "u_bank$bank: no $kind pipeline cells"
     }
+    set members [concat $members [inner_logic $members]]
     # Eight cells a row, 2 um apart, two rows (0.54 um) apart.
     set count 0
     set rows [expr { ([llength $members] + 7) / 8 }]
@@ -339,6 +402,7 @@ global_placement -density $density -pad_left 1 -pad_right 1
 drop_regions
 place_pipes readback {rb_ack|rb_busy|rb_data} 0.4 south
 place_pipes summary {sum_vld|sum_grp|sum_mismatch|sum_eq|sum_taint} 0.5 north
+place_pipes request {rb_req|rb_copy|rb_half|rb_line|rb_word} 0.0 south
 
 # SCAN CHAINS
 # The top's own chains run from scan_in[k] to scan_out[k], k 0 to 6 on clk and
