@@ -14,6 +14,22 @@ lce_bank,setup_slack_ns,-0.132957
 lce_bank,synth_cells,47462
 lce_bank,timed_endpoints,30432
 lce_bank,wire_length_um,892423
+lce_top,bench_cut_bits_per_cycle,2048
+lce_top,bench_cycles,3412
+lce_top,bench_decision_latency_cycles,11
+lce_top,cell_area_um2,8046.42
+lce_top,core_area_um2,257694
+lce_top,die_area_um2,260318
+lce_top,excepted_endpoints,628
+lce_top,exceptions,16
+lce_top,hold_slack_ns,-0.036988
+lce_top,max_delays_ns,1.111
+lce_top,period_ns,1.111
+lce_top,power_mw,357.787
+lce_top,setup_slack_ns,-0.085341
+lce_top,synth_cells,9033
+lce_top,timed_endpoints,23585
+lce_top,wire_length_um,1.71499e+06
 lce_xbar,bench_cut_bits_per_cycle,2048
 lce_xbar,bench_cycles,3412
 lce_xbar,bench_decision_latency_cycles,11
