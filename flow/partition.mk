@@ -42,6 +42,14 @@ lce_xbar_CLOCK_BALANCE ?= 1
 lce_bank_SCAN_ORDER ?= strip
 lce_xbar_SCAN_ORDER ?= gate
 
+# A strap pair copied into a core edge's gap where the last M5 pair stands more than half
+# the pitch from it (flow/scripts/edge_straps.tcl), at the floorplan and again, where the
+# layout predates it, in the post-route ECO. The crossbar's east cells beyond the last
+# pair dropped 0.57% and 0.62% against 0.5% (run X16i); the bank passes its drop (S8) and
+# keeps its grid.
+lce_bank_EDGE_STRAPS ?= 0
+lce_xbar_EDGE_STRAPS ?= 1
+
 # Post-route ECO's detailed route (flow/scripts/eco_route.tcl): 1 keeps the wires of the
 # nets that the repair left, 0 routes every net again from its guide. Kept wires stopped
 # the router on both levels: 3,678,524 markers after the first iteration and connectivity
@@ -49,9 +57,10 @@ lce_xbar_SCAN_ORDER ?= gate
 lce_bank_ECO_KEEP_WIRES ?= 0
 lce_xbar_ECO_KEEP_WIRES ?= 0
 # Setup margin of the ECO's repair, per level: on the bank, routing every net again moved
-# setup at SS by 40.3 ps, from the repair's +10.4 ps to -29.9 ps (run R16).
+# setup at SS by 40.3 ps, from the repair's +10.4 ps to -29.9 ps (run R16); the crossbar
+# routes every net again too (X16).
 lce_bank_ECO_SETUP_MARGIN ?= 40
-lce_xbar_ECO_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
+lce_xbar_ECO_SETUP_MARGIN ?= 40
 # The ECO's third stage (flow/scripts/eco_vt.tcl) swaps cells on paths under this setup
 # margin at SS to a faster flavour, while their outputs keep the hold guard, and keeps
 # SLVT under the share (the statement of work allows 28%).
@@ -93,7 +102,7 @@ PARTITION_SCRIPTS := flow/scripts/session.tcl flow/scripts/checks.tcl flow/scrip
 partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
 	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) EDGE_STRAPS=$($(1)_EDGE_STRAPS) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 
 define partition_rules
@@ -110,7 +119,7 @@ build/$(1)/1_synth.v: flow/$(1)/config.mk $$($(1)_RTL)
 	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/1_synth_stat.txt
 
 $(1)-floorplan: build/$(1)/2_floorplan.odb
-build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v flow/scripts/floorplan_$(1).tcl flow/scripts/supply.tcl \
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v flow/scripts/floorplan_$(1).tcl flow/scripts/supply.tcl flow/scripts/edge_straps.tcl \
 		flow/constraints/$(1).sdc $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/floorplan_$(1).tcl,2_floorplan)
 
@@ -162,7 +171,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def
 # 16 GB whatever the thread count (run R6).
 $(1)-eco: build/$(1)/6_eco_vt.odb
 build/$(1)/6_eco_repair.odb: build/$(1)/6_route.odb flow/scripts/eco_repair.tcl flow/scripts/parasitics.tcl \
-		flow/scripts/clock_balance.tcl $(PARTITION_SCRIPTS)
+		flow/scripts/clock_balance.tcl flow/scripts/edge_straps.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/eco_repair.tcl,6_eco_repair)
 build/$(1)/6_eco.odb: build/$(1)/6_eco_repair.odb flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl \
 		$(PARTITION_SCRIPTS)

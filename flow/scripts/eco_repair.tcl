@@ -2,6 +2,7 @@ source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/parasitics.tcl
 source flow/scripts/clock_balance.tcl
+source flow/scripts/edge_straps.tcl
 
 # REGISTERS ON BRANCH NETS
 # The tree builder can leave a register on a net that also drives the tree's buffers. On
@@ -145,6 +146,14 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# EDGE STRAPS
+# A layout older than the floorplan's edge straps (EDGE_STRAPS, partition.mk) takes them
+# here, before its nets are routed again; on a layout that has them nothing is added. The
+# copies cross the old wires, so they need every net routed again (ECO_KEEP_WIRES 0).
+if {$::env(EDGE_STRAPS) && [edge_straps] > 0 && $::env(ECO_KEEP_WIRES)} {
+  error "edge straps were added: the ECO route must route every net again (ECO_KEEP_WIRES=0)"
+}
 
 # TOUCHED NETS
 # A net is routed again when its pins changed or one of its cells moved or took a master

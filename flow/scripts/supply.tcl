@@ -30,3 +30,9 @@ if {[llength $macros]} {
 }
 
 pdngen
+
+# EDGE STRAPS (flow/scripts/edge_straps.tcl), per level: EDGE_STRAPS in partition.mk.
+source flow/scripts/edge_straps.tcl
+if {$::env(EDGE_STRAPS)} {
+  edge_straps
+}
