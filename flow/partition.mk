@@ -5,10 +5,11 @@ THREADS ?= 4
 # Detailed routing is most of the run; it runs at its own pinned count.
 ROUTE_THREADS ?= 8
 # Detailed-route iterations of the first full pass; the bank's route ended its markers only
-# after 12 to 20 iterations (runs R6, R14a), so it has its own count.
+# after 12 to 20 iterations (runs R6, R14a), and the crossbar's at 30% stood at 961 after
+# 8, falling by about 30% an iteration (R15b), so each partition has its own count.
 ROUTE_ITERATIONS ?= 8
 lce_bank_ROUTE_ITERATIONS ?= 20
-lce_xbar_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
+lce_xbar_ROUTE_ITERATIONS ?= 20
 # Repair at global route, 1 or 0.
 GRT_REPAIR ?= 1
 SETUP_MARGIN ?= 0

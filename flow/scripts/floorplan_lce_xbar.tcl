@@ -25,15 +25,17 @@ foreach inst [$block getInsts] {
 # from the cells at a utilisation (XBAR_UTILISATION) and the core height (XBAR_CORE_HEIGHT,
 # um). At the statement of work's 50% global route overflowed at 118.8 and 108.0 um (10,967
 # and 8,823 in runs R9b and R9c, 84% of M2-M5); R9c's core scaled by 1.17 upright and 1.19
-# across, to 125.82 um and 36%, had none at 65% (run R9d).
+# across, to 125.82 um and 36%, had none at 65% (run R9d), but its detailed route stood at
+# 18,591 markers after four iterations (R13a). At 30% and 137.7 um the global route has
+# none at 61.2% (R15a) and the detailed route falls to 961 markers in eight (R15b).
 set slot_pins [expr {[llength [port_bits slot_data]] / 2 + [llength [port_bits slot_grp]] / 2 \
   + [llength [port_bits slot_line]] / 2 + [llength [port_bits slot_vld]] / 2 \
   + [llength [port_bits slot_lose_vld]] / 2 + [llength [port_bits slot_lose_grp]] / 2}]
-set utilisation 0.36
+set utilisation 0.30
 if {[info exists ::env(XBAR_UTILISATION)]} {
   set utilisation $::env(XBAR_UTILISATION)
 }
-set height_um 125.82
+set height_um 137.7
 if {[info exists ::env(XBAR_CORE_HEIGHT)]} {
   set height_um $::env(XBAR_CORE_HEIGHT)
 }
