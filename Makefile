@@ -14,7 +14,7 @@ LEVELS := lce_bank lce_xbar lce_top
 .PHONY: help lock bench coverage mutants latency early early-lce_bank early-lce_xbar early-lce_top \
 	check-floorplan check-floorplan-all selftest selftest-top outline selftest-outline chain-flush chain-flush-lce_bank chain-flush-lce_xbar \
 	chain-flush-lce_top selftest-chain-flush selftest-chain-flush-top reset-x selftest-reset-x equiv-read selftest-equiv-read \
-	ci place signoff \
+	ci place signoff pin-orders \
 	signoff-lce_bank signoff-lce_xbar signoff-lce_top clean
 
 help:
@@ -27,6 +27,7 @@ help:
 	@echo "make chain-flush scan chain flush of the partitions' routed netlists (-j2: both at once)"
 	@echo "make chain-flush-lce_top  the top's 48 chains through the partitions' netlists (30 min)"
 	@echo "make place       every level through placement"
+	@echo "make pin-orders  pin order of every edge of every level, from the final databases (doc/pin_order_*.txt)"
 	@echo "make signoff     every level and every check (hours)"
 
 # FUNCTION
@@ -146,7 +147,10 @@ SIGNOFF_JOBS ?= $(THREADS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run (CI cannot record).
 SIGNOFF_FLAGS ?=
 
-signoff: reset-x equiv-read signoff-lce_bank signoff-lce_xbar signoff-lce_top flat-sta views
+signoff: reset-x equiv-read signoff-lce_bank signoff-lce_xbar signoff-lce_top flat-sta views pin-orders
+
+# The pin order of every edge of every level, from the final databases (committed).
+pin-orders: doc/pin_order_lce_bank.txt doc/pin_order_lce_xbar.txt doc/pin_order_lce_top.txt
 
 # Each level is judged after its post-route ECO, whose second stage writes 6_final.odb,
 # .def, .v and .gds again.

@@ -209,12 +209,11 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 
 # PIN ORDER
 # Each partition's pins are the top's interface to it (Partition budgets, sections 1.1 and
-# 1.3); the order file is written from the floorplan, as the top's is, and committed.
-lce_bank-floorplan: doc/pin_order_lce_bank.txt
-lce_xbar-floorplan: doc/pin_order_lce_xbar.txt
-doc/pin_order_lce_bank.txt doc/pin_order_lce_xbar.txt: doc/pin_order_%.txt: build/%/2_floorplan.odb \
+# 1.3); the order file is written from the final database, after the post-route ECO (which
+# may add supply pins: edge straps), and committed. make pin-orders writes all three.
+doc/pin_order_lce_bank.txt doc/pin_order_lce_xbar.txt: doc/pin_order_%.txt: build/%/6_eco_vt.odb \
 		flow/scripts/pin_order.py
-	openroad -exit -no_init -python flow/scripts/pin_order.py $< $@ > build/$*/pin_order.log 2>&1
+	openroad -exit -no_init -python flow/scripts/pin_order.py build/$*/6_final.odb $@ > build/$*/pin_order.log 2>&1
 
 # WIRE DELAY FOR THE BUDGETS
 .PHONY: partition-wire-delay

@@ -71,7 +71,7 @@ $(VIEWS)/%_FF.lib: build/%/$(PARTITION_STAGE).odb flow/constraints/%.sdc flow/sc
 	$(call abstract,$*,FF)
 
 # FLOORPLAN
-lce_top-floorplan: $(TOP_BUILD)/2_floorplan.odb doc/pin_order_lce_top.txt
+lce_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
 # The floorplan needs the partitions' abstracts; their timing views come in
 # again at the clock tree, which balances to them.
@@ -87,11 +87,12 @@ $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/scripts/pins_lce_
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_2_pins.odb flow/scripts/pdn_lce_top.tcl flow/scripts/checks.tcl
 	$(OPENROAD) flow/scripts/pdn_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/2_3_pdn.log
 
-doc/pin_order_lce_top.txt: $(TOP_BUILD)/2_2_pins.odb flow/scripts/pin_order.py
-	openroad -exit -no_init -python flow/scripts/pin_order.py $< $@ > $(TOP_BUILD)/pin_order.log 2>&1
+# The top's pin order from its final database (after the ECO stage), committed.
+doc/pin_order_lce_top.txt: $(TOP_BUILD)/6_eco.odb flow/scripts/pin_order.py
+	openroad -exit -no_init -python flow/scripts/pin_order.py $(TOP_BUILD)/6_final.odb $@ > $(TOP_BUILD)/pin_order.log 2>&1
 
 # SCAN AND PLACEMENT
-lce_top-place: $(TOP_BUILD)/4_place.odb doc/pin_order_lce_top.txt
+lce_top-place: $(TOP_BUILD)/4_place.odb
 
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(SESSION) flow/scripts/scan_lce_top.tcl
 	$(OPENROAD) flow/scripts/scan_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/3_scan.log
@@ -100,7 +101,7 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_scan.odb $(TOP_SDC) $(SESSION) flow/scr
 	$(OPENROAD) flow/scripts/place_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/4_place.log
 
 # GLOBAL ROUTE
-lce_top-grt: $(TOP_BUILD)/5_grt_crossings.txt doc/pin_order_lce_top.txt
+lce_top-grt: $(TOP_BUILD)/5_grt_crossings.txt
 
 $(TOP_BUILD)/5_grt.odb: $(TOP_BUILD)/4_place.odb $(SESSION) flow/scripts/grt_lce_top.tcl
 	$(OPENROAD) flow/scripts/grt_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/5_grt.log
