@@ -82,6 +82,14 @@ proc controller_member { inst } {
   if { [[$inst getMaster] isBlock] } {
     return 0
   }
+  # The ring node's registers but its output register (ring_out region) join the
+  # controller: their answer logic reads the controller and the four banks' readback
+  # answer registers, and left free the placer strung its four gates along the strip
+  # between those registers, 3.65 ns of repeated wire into answer_code_q against the
+  # crossing's 1.111 ns (T24's placement, before repair: -2,571.7 ps).
+  if { [string first u_ring_node. $name] == 0 } {
+    return [expr { [string first u_ring_node.ring_out_o $name] != 0 }]
+  }
   if { [string first u_ctrl. $name] != 0 && [string first u_core_reset_sync. $name] != 0 } {
     return 0
   }
