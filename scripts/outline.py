@@ -4,7 +4,7 @@
 #   python3 scripts/outline.py --bank-log L --xbar-log L --top-log L --top-config MK \
 #     --sram-lef LEF --cell-lef LEF [--cell-lef LEF ...] --bank-netlist V --xbar-netlist V OUT
 # The partition logs' areas are first matched to the synthesis netlists, and the arithmetic must
-# give back the floorplans in use (the bank at 53% on its SRAM stack, the crossbar at 36%, and the
+# give back the floorplans in use (the bank at 53% on its SRAM stack, the crossbar at 30%, and the
 # top die around them) from the same logs.
 # A missing input, a missing or unparsed line, or a figure not given back exits 1.
 import argparse
@@ -23,7 +23,7 @@ BAND_MIN_DBU = 4320             # bank: FLW-0303, a 4.32 um band above and below
 MACRO_X_UM, MACRO_Y_UM = 0.432, 0.144   # top: partition grid, floorplan_lce_top.tcl
 AREA_ROUND_UM2 = 0.05           # FLW-0304 and FLW-0305 print areas to 0.1 um2
 
-IN_USE = {"lce_bank": 0.543, "lce_xbar": 0.36}    # floorplan scripts, since runs R16 and R9d
+IN_USE = {"lce_bank": 0.543, "lce_xbar": 0.30}    # floorplan scripts, since runs R16 and R15a
 RULE = {"lce_bank": 0.53, "lce_xbar": 0.50}       # statement of work, utilisation rule
 BAND_IN_USE_UM = 4.32           # floorplan_lce_bank.tcl: band above and below the SRAM stack, run R10a
 SRAM_GAP_DBU = 96               # floorplan_lce_bank.tcl: gap between stacked SRAMs, run R16
@@ -297,7 +297,7 @@ def main():
         ("lce_xbar", "50%", f"{xcell:,.1f}", size([um(v) for v in xbar]), size(xbar_die),
          util(xbar, xcell), f"{size(xbar_log[0:2])} ({IN_USE['lce_xbar']:.0%})", change(xbar_die, xbar_log)),
         ("lce_xbar", "pins", f"{xcell:,.1f}", size([um(v) for v in pin_bound]),
-         size([um(v) for v in die(pin_bound)]), util(pin_bound, xcell), f"{size(xbar_log[0:2])} (36%)",
+         size([um(v) for v in die(pin_bound)]), util(pin_bound, xcell), f"{size(xbar_log[0:2])} ({IN_USE['lce_xbar']:.0%})",
          change([um(v) for v in die(pin_bound)], xbar_log)),
         ("lce_top", "-", "-", size([top[0] - 2 * margin, top[1] - 2 * margin]), size(top),
          f"{top[0] / top[1]:.2f}:1", f"{size(top_log)} ({top_log[0] / top_log[1]:.2f}:1)",

@@ -57,19 +57,19 @@ expect no_flw0304 "0 lines with 'FLW-0304]'" $(with --bank-log $dir/no_flw0304.l
 sed 's/macros [0-9.]* um2, //' "$bank_log" > $dir/cut_flw0304.log
 expect cut_flw0304 "unparsed line" $(with --bank-log $dir/cut_flw0304.log)
 
-# R6's outline (41%, 116 um column) is not the bank's floorplan at 53% on its SRAM stack.
+# R6's outline (41%, 116 um column) is not the bank's floorplan at 54.3% on its SRAM stack (R16).
 sed 's/die [0-9.]* x [0-9.]* um, core/die 184.680 x 214.380 um, core/' "$bank_log" > $dir/bank_die.log
-expect bank_die "lce_bank die at 53%: 203.256 x 151.200 um given, 184.680 x 214.380 um logged" \
+expect bank_die "lce_bank die at 54%: 202.716 x 151.740 um given, 184.680 x 214.380 um logged" \
   $(with --bank-log $dir/bank_die.log)
 
 sed 's/^die .*/die 950.0 x 277.02 um/' "$top_log" > $dir/top_die.log
-expect top_die "lce_top die: 984.636 x 213.840 um given, 950.000" $(with --top-log $dir/top_die.log)
+expect top_die "lce_top die: 989.388 x 214.380 um given, 950.000" $(with --top-log $dir/top_die.log)
 
 sed 's/^lce_bank [0-9.]* x /lce_bank 180.0 x /' "$top_log" > $dir/top_views.log
 expect top_views "lce_bank die read by the top" $(with --top-log $dir/top_views.log)
 
 sed 's/, die [0-9.]* x /, die 90.000 x /' "$xbar_log" > $dir/xbar_die.log
-expect xbar_die "lce_xbar die at 36%: 82.620 x 127.980 um given, 90.000" $(with --xbar-log $dir/xbar_die.log)
+expect xbar_die "lce_xbar die at 30%: 90.396 x 139.860 um given, 90.000" $(with --xbar-log $dir/xbar_die.log)
 
 sed 's/ slot pins an edge, utilisation [0-9.]*%/ crossing bits/' "$xbar_log" > $dir/xbar_old.log
 expect xbar_old "unparsed line" $(with --xbar-log $dir/xbar_old.log)
