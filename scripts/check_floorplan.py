@@ -10,9 +10,9 @@ import odb
 
 # The floorplans' figures (Partition budgets, section 1). The statement of work asks 53% and
 # 50%. The bank's floorplan is at 53% since its entry arrays (runs R10; 41% from R2 to R6);
-# the crossbar did not route at 50% on M2-M5 (runs R1, R9a to R9c), and its floorplan is at
-# 36% (R9d), its target reported as missed.
-UTILISATION_PCT = {"lce_bank": 53.0, "lce_xbar": 36.0}
+# the crossbar did not route at 50% on M2-M5 (runs R1, R9a to R9c), nor in detail at 36%
+# (R9d, R13a), and its floorplan is at 30% (R15a), its target reported as missed.
+UTILISATION_PCT = {"lce_bank": 53.0, "lce_xbar": 30.0}
 STATEMENT_UTILISATION_PCT = {"lce_bank": 53.0, "lce_xbar": 50.0}
 UTILISATION_SLACK_PCT = 20.0                             # taps, repair and scan buffers added after sizing
 SLVT_MAX_PCT = 28.0                                      # statement of work, Targets
