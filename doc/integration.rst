@@ -8,18 +8,36 @@ the ports and the rules are in Interface and function; the structure, the
 clocks and the floorplan in the Implementation plan; the port budgets in
 Partition budgets.
 
-**State.** The latest layout of the strip is T23 (RTL frozen at ``a73bfea``;
-bank layout R6, crossbar layout R5), routed to GDS and signed off whole at
-``cc36861``: SIGNOFF FAIL, 23 checks passed (Runs, T23 item 4). Since then
-the bank partition passes its own sign-off on a new layout (S8, R16f:
-202.716 x 151.740 um, 30,760 um2); the strip has not been rebuilt on it,
-so the outline and figures below are still T23's. Every figure below is T23's unless a row names another run, and
-none is final: the post-route ECO, the grid PG9, the resistance-aware global
-route (T23r1) and the ring clock leaf repeaters are in the flow but in no
-layout yet (section 7). Figures of the hand-off and the port timing were
-read from T23's DEF and sign-off tables by ``scripts/def_edges.py`` and
-``scripts/port_timing.py`` (runs/reports/lce_top_handoff_t23.txt). Slack is
-in ps; setup at SS, hold at FF unless said.
+**State.** This pass rebuilds the strip on new partitions; the strip is not
+yet routed on them.
+
+1. ``lce_bank``: SIGNOFF PASS, 28 checks passed (S8) on layout R16f: die
+   202.716 x 151.740 um, 30,760 um2 against the goal of 30,800 um2; setup
+   +11.5 ps at SS, hold +5.0 ps at FF.
+2. ``lce_xbar``: layout X16, R15a's floorplan at 30% with R15b's route,
+   then the post-route ECO with edge straps: die 90.396 x 139.860 um,
+   12,643 um2 against the goal of 7,700 um2. It is being routed and signed
+   off; its figures will follow in Runs (X16).
+3. ``lce_top``: being rebuilt as T24 and T25 on those partitions; floorplan,
+   placement and clock tree under way, not routed or signed off. T25's
+   floorplan: die 989.388 x 214.380 um, 212,105 um2, 4.62 : 1 (section
+   1.2). T25's placement: setup +10.3 ps, hold -12.1 ps, ideal clocks; its
+   global-route probe before the tree: no overflow, 20.0% of M2 to M7. The
+   ring node's registers but its output register now sit in the
+   controller's region at the west end (``40e834a``).
+4. T23 remains the last whole layout of the strip, routed to GDS and signed
+   off whole at ``cc36861`` (RTL frozen at ``a73bfea``; bank layout R6,
+   crossbar layout R5): SIGNOFF FAIL, 23 checks passed (Runs, T23 item 4).
+
+Section 1.2 gives T25's floorplan beside T23's routed outline. Every other
+figure below is T23's unless its row or sentence names another run, and
+none is final: the top's post-route ECO, the grid PG9, the resistance-aware
+global route (T23r1) and the ring clock leaf repeaters are in the flow but
+in no routed layout of the strip yet (section 7). Figures of the hand-off
+and the port timing were read from T23's DEF and sign-off tables by
+``scripts/def_edges.py`` and ``scripts/port_timing.py``
+(runs/reports/lce_top_handoff_t23.txt). Slack is in ps; setup at SS, hold
+at FF unless said.
 
 1. The block and its hand-off
 -----------------------------
@@ -38,161 +56,195 @@ at the east end on ``ring_clk`` (10 ns). 25 SRAMs in all.
 1.2 Outline
 ~~~~~~~~~~~
 
+The strip of this pass is floorplanned and placed, its clock tree under
+way (T25); it is not routed. T23 is the last routed strip, and its figures
+stay beside T25's.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Now
-     - Run
+     - Now (floorplan, T25)
+     - Last routed strip (T23)
      - Goal
      - Source of the goal
    * - Die of the strip
+     - 989.388 x 214.380 um, 212,105 um2
      - 939.708 x 277.020 um, 260,318 um2
-     - T23
      - 215,000 um2
      - locked die-area goal; pending row ``lce_top:goals``
    * - Core of the strip
+     - 987.228 x 212.220 um, margin 1.08 um all round
      - 937.548 x 274.860 um, margin 1.08 um all round
-     - T23
-     - 777.276 x 273.240 um (die 779.436 x 275.400 um, 214,657 um2)
-     - the statement of work's utilisation applied at RTL freeze (Partition
-       budgets, section 1.5; ``make outline``)
+     - 720.684 x 278.640 um (die 722.844 x 280.800 um, 202,975 um2)
+     - the statement of work's utilisation, 53% and 50%, applied to the
+       partitions' synthesis and the top's floorplan of this pass, by
+       the arithmetic of Partition budgets, section 1.5 (``make outline``)
    * - Aspect
+     - 4.62 : 1
      - 3.39 : 1
-     - T23
-     - about 3.5 : 1; 2.83 : 1 at the outline above
+     - about 3.5 : 1; 2.57 : 1 at the outline above
      - statement of work (README, Targets and results)
    * - Utilisation with the partitions
-     - 71.4%
-     - T23 (floorplan check)
+     - 65.6% at the floorplan, with the cells of synthesis (floorplan log)
+     - 71.4% (floorplan check)
      - \-
      - \-
    * - ``lce_bank`` die
-     - 184.680 x 214.380 um, 39,592 um2
-     - R6
+     - 202.716 x 151.740 um, 30,760 um2 (R16f, signed off in S8)
+     - 184.680 x 214.380 um, 39,592 um2 (R6)
      - 30,800 um2
-     - locked goal; pending row ``lce_bank:goals``
+     - locked goal; met (S8)
    * - ``lce_xbar`` die
-     - 111.888 x 153.360 um, 17,159 um2
-     - R5
+     - 90.396 x 139.860 um, 12,643 um2 (X16: R15a's floorplan at 30%)
+     - 111.888 x 153.360 um, 17,159 um2 (R5)
      - 7,700 um2
      - locked goal; pending row ``lce_xbar:goals``
    * - Channels between partitions
+     - 10.692 um, all four (derived from the floorplan script)
      - 10.80 to 11.02 um
-     - T23
      - at most 12 um
      - Implementation plan, section 4
 
-Hard instances, lower left corner from the die's, as T23's DEF places them:
+Hard instances, lower left corner from the die's. T25's floorplan log
+prints the die and the core, not the places; T25's places are derived from
+the floorplan script's arithmetic (``flow/scripts/floorplan_lce_top.tcl``)
+with the top's settings (margin 1.08 um, bands 30.24 um, west 35.1 um,
+channels 10.8 um, east 8.1 um; macros on a grid of 0.432 x 0.144 um),
+which gives back the logged die and core to the nm. T23's are as its DEF
+places them.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Master
-     - Place (um)
+     - Place (um), T25, derived
+     - Place (um), T23
      - Orientation
    * - ``u_ctrl.u_table.u_macro``
      - ``fakeram7_256x34``
+     - 1.080, 86.256
      - 1.080, 117.504
      - FN (pins face the controller)
    * - ``u_bank0``
      - ``lce_bank``
      - 36.288, 31.392
+     - 36.288, 31.392
      - N
    * - ``u_bank1``
      - ``lce_bank``
+     - 249.696, 31.392
      - 231.984, 31.392
      - N
    * - ``u_xbar``
      - ``lce_xbar``
+     - 463.104, 37.296
      - 427.680, 61.920
      - N
    * - ``u_bank2``
      - ``lce_bank``
+     - 564.192, 31.392
      - 550.368, 31.392
      - N
    * - ``u_bank3``
      - ``lce_bank``
+     - 777.600, 31.392
      - 746.064, 31.392
      - N
 
-The outline is not frozen. At the goal's outline the strip is 160.272 um
-narrower and 1.620 um lower (Partition budgets, section 1.5, finding 3), and
-every north and south pin moves with the quarters of the core width
-(section 2.3), as do the M9 supply straps. Three attempts at each partition's
-goal are open.
+The outline is not frozen until the strip is routed on these partitions.
+T25's die is 1.3% under the locked 215,000 um2 but 4.62 : 1 against about
+3.5 : 1: the banks of R16f are wider than they are tall. Against T23 the
+strip is 49.680 um wider and 62.640 um lower, and every north and south pin
+moves with the quarters of the core width (section 2.3), as do the M9
+supply straps. The bank meets its goal (S8); the crossbar's stays open:
+three attempts at 50% overflowed (R9a to R9c).
 
 1.3 Hand-off files
 ~~~~~~~~~~~~~~~~~~
 
-``make views`` does not exist at this commit. ``make lce_top-views`` writes
-only the partitions' abstracts and timing views, which the top's own flow
-reads. The table gives, per file of the hand-off, where it stands now in a
-build of T23 and what is still to be written; a ``make views`` target that
-gathers the set and writes the strip's own abstract and timing views is
-still to be written.
+``make views`` (part of ``make signoff``) copies the hand-off set into
+``build/handoff`` (not committed) from the final databases, the top flow's
+partition views and the sign-off runs, and writes ``MANIFEST.txt`` with
+each file's source and SHA-256 checksum; a missing source stops it. It has
+not yet run on final layouts: of the three levels only the bank's (R16f) is
+final. ``make lce_top-views`` writes the partitions' abstracts and timing
+views, which the top's own flow reads and ``make views`` copies; no target
+writes the strip's own abstract or timing views. The table gives, per file,
+what ``make views`` writes, the last build of it and what is still to be
+written.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Now (build folder)
-     - Run
+     - In ``make views`` (``build/handoff``)
+     - Last built (build folder)
      - Still to be written
    * - GDS of the strip
-     - ``lce_top/6_final.gds``, the partitions' GDS merged in (no orphan
-       cell)
-     - T23 (R6, R5 inside)
+     - ``lce_top.gds``, from the top's ECO stage, the partitions' layouts
+       merged in
+     - T23 (R6, R5 inside): ``lce_top/6_final.gds``, no orphan cell
      - the SRAMs' layouts: ``fakeram7_256x34`` and the banks'
        ``fakeram7_64x256`` are abstracts with LEF pins only, so the GDS
        holds no SRAM layout
-   * - Netlists
-     - ``lce_top/6_final.v`` (partitions as instances),
-       ``lce_bank/6_final.v``, ``lce_xbar/6_final.v``
-     - T23, R6, R5
+   * - Netlist of the strip
+     - ``lce_top.v``, the partitions as cells
+     - T23: ``lce_top/6_final.v``
+     - \-
+   * - Netlists of the partitions
+     - not copied
+     - ``lce_bank/6_final.v`` (R16f), ``lce_xbar/6_final.v`` (R5 in
+       T23's build)
      - \-
    * - DEF of the strip
-     - ``lce_top/6_final.def``
-     - T23
+     - not copied
+     - T23: ``lce_top/6_final.def``
      - \-
    * - LEF of the strip
      - none
-     - \-
-     - the strip's abstract: outline, the 2,334 signal pins, the M9 supply
-       pins, obstructions on M1 to M9
+     - none
+     - the strip's abstract: outline, the signal pins (2,334 in T23), the
+       M9 supply pins, obstructions on M1 to M9
    * - Liberty of the strip, SS, TT, FF
      - none
-     - \-
+     - none
      - the strip's timing views, with early clock-to-output arcs of their
        own (section 7, item 3)
    * - LEF of the partitions
-     - ``views/lce_bank.lef``, ``views/lce_xbar.lef``
-     - R6, R5
-     - \-
+     - ``lce_bank.lef``, ``lce_xbar.lef``
+     - ``views/lce_bank.lef``, ``views/lce_xbar.lef``: R6, R5 in T23's
+       build; R16f's and X16's in T25's, the crossbar's from X16's repair
+       stage (its edge-strap pins: 17 M5 supply pins a net, 16 in R15a's
+       floorplan)
+     - the crossbar's from X16's final database
    * - Liberty of the partitions, SS, TT, FF
-     - ``views/lce_bank_{SS,TT,FF}.lib``, ``views/lce_xbar_{SS,TT,FF}.lib``
-       (SS at 0.63 V, 100 C)
-     - R6, R5
-     - early arcs: the FF views carry the late clock-to-output for the
-       early one too (T23f)
+     - ``lce_bank_{SS,TT,FF}.lib``, ``lce_xbar_{SS,TT,FF}.lib``, each
+       corner written in a session of its own, the clock port without a
+       driving cell (SS at 0.63 V, 100 C)
+     - ``views/``: R6, R5 in T23's build; R16f's and X16's in T25's, the
+       crossbar's from X16's repair stage
+     - the crossbar's from X16's final database; early arcs: the FF views
+       carry the late clock-to-output for the early one too (T23f)
    * - SPEF, SS, TT, FF
-     - ``signoff/lce_top/parasitics/{SS,TT,FF}.spef`` of the top; the
-       partitions' in ``signoff/lce_bank`` and ``signoff/lce_xbar``. The
-       three files of a level are equal byte for byte: the kit has one set
-       of RC rules for every corner
-     - T23; S5
+     - ``LEVEL_{SS,TT,FF}.spef`` of every level, sign-off's own
+       extraction. The three files of a level are equal byte for byte: the
+       kit has one set of RC rules for every corner
+     - ``signoff/LEVEL/parasitics/{SS,TT,FF}.spef``: T23 (top), S5 (R6,
+       R5); the bank's of R16f in S8's run
      - \-
    * - SDC, func and shift
-     - the committed constraints of the top, read with ``SIGNOFF_MODE=func``
-       or ``shift``; resolved per mode and corner, reference pins named, in
-       ``signoff/lce_top/timing/MODE/CORNER/effective.sdc``
-     - T23
+     - ``LEVEL_{func,shift}.sdc`` of every level, the constraints as
+       sign-off read them: resolved per mode, in ns, reference pins named
+       (the same at every corner, T23)
+     - ``signoff/LEVEL/timing/MODE/CORNER/effective.sdc``: T23
      - budgets in the chip's clock terms (section 3.3)
    * - Pin order
-     - ``doc/pin_order_lce_top.txt``, committed (section 2.3)
-     - equal to T23's pins
-     - \-
+     - not copied: the committed pin-order tables (section 2.3)
+     - the bank's from R16f; the crossbar's from R9d's floorplan; the
+       top's from T23's floorplan, equal to T23's pins
+     - the crossbar's and the top's from their final databases
 
 2. Placing the strip between the cluster rows
 ---------------------------------------------
@@ -264,15 +316,30 @@ No pin is above M7 (floorplan check, T23).
 2.3 Pin order
 ~~~~~~~~~~~~~
 
-The committed table ``doc/pin_order_lce_top.txt`` lists every signal pin
-with its edge, index along the edge, layer and centre. It is generated, not
-edited: ``flow/scripts/pins_lce_top.tcl`` places the pins in the top's
-floorplan and ``flow/scripts/pin_order.py`` writes the table from that
-database (``make doc/pin_order_lce_top.txt``). T23's DEF carries the same
-2,334 pins, none moved (``scripts/def_edges.py``, which fails on a pin that
-differs). The table follows the outline: a new outline (section 1.2) writes
-a new table, which is the chip team's pin map. No pin-order table of the
-partitions is committed; their pins are inside the strip.
+Three committed tables, one a level (``doc/pin_order_lce_top.txt``,
+``doc/pin_order_lce_bank.txt``, ``doc/pin_order_lce_xbar.txt``), list
+every signal pin with its edge, index along the edge, layer and centre, and
+a partition's M5 supply pins apart. They are generated, not edited:
+``flow/scripts/pins_lce_top.tcl`` places the top's pins in its floorplan,
+and ``flow/scripts/pin_order.py`` writes each table from its level's final
+database, after the post-route ECO, which may add supply pins (edge
+straps); ``make pin-orders``, part of ``make signoff``, writes all three.
+The floorplan stages no longer write them.
+
+1. ``lce_bank``: regenerated from R16f's signed-off database: 328 pins on
+   the north edge, 335 on the south, 37 M5 supply pins a net.
+2. ``lce_xbar``: still the table of R9d's floorplan (15 M5 supply pins a
+   net); it follows from X16's final database, whose edge straps give 17 a
+   net (16 in R15a's floorplan).
+3. ``lce_top``: still T23's, written from T23's floorplan; T23's DEF
+   carries the same 2,334 pins, none moved (``scripts/def_edges.py``,
+   which fails on a pin that differs). T25's outline (section 1.2) moves
+   every pin; the table written from the strip's final database is the
+   chip team's pin map, and the figures of 2.2 are T23's until then.
+
+The partitions' pins are inside the strip: their tables record the top's
+interface to them (Partition budgets, sections 1.1 and 1.3), not the
+chip's.
 
 2.4 Layers
 ~~~~~~~~~~
@@ -294,7 +361,8 @@ partitions is committed; their pins are inside the strip.
      - signals; supply straps, 0.12 um pairs every 10.8 um, and the
        table's own every 1.08 um
      - signals; pins on M5 (north and south ends); supply straps, 0.12 um
-       pairs every 5.4 um, which are the partitions' supply pins
+       pairs every 5.4 um, which are the partitions' supply pins (X16's
+       crossbar: one more pair near its east core edge, 17 pins a net)
    * - M6
      - signals (the only horizontal signal layer over the partitions);
        west and east pins; pads of the M5 to M8 stacks
@@ -801,21 +869,25 @@ item says what it means for the chip.
      - State
      - What it means for integration
    * - 1
-     - No level signed off (pending rows ``lce_top:levels`` and every
-       other row below)
-     - T23 SIGNOFF FAIL, 23 checks passed; crossbar SIGNOFF OPEN (S5);
-       the bank SIGNOFF PASS on its new layout (S8), not yet in the strip
-     - Every hand-off file is first-pass; none is for release.
+     - Crossbar and strip not signed off (pending rows ``lce_top:levels``
+       and every other row below)
+     - the bank SIGNOFF PASS, 28 checks passed (S8, R16f); the crossbar
+       being routed and signed off in X16 (its last run SIGNOFF OPEN, S5,
+       R5); the strip T24/T25 not routed; T23, the last whole strip,
+       SIGNOFF FAIL, 23 checks passed
+     - Every hand-off file of the strip is first-pass; none is for
+       release.
    * - 2
      - Top slack (``lce_top:slack``)
-     - setup -85.3 ps at SS on 55 endpoints inside the top (bank 3's
-       readback answer, the crossbar's collision count into the status
-       counter); hold -37.0 ps at FF on 747 endpoints, 717 of them from
-       ports; the ECO repair on T23's SPEF reaches +5.2 and +5.0 ps on
-       placement estimates (T23e), its detailed route has not run
-     - The ports meet setup (3.3). Hold at the ports binds the chip
-       until the ECO lands: minimum input delays of 37.0 ps (south),
-       20.4 ps (north) and 35.6 ps (``ring_in``) at FF.
+     - T23: setup -85.3 ps at SS on 55 endpoints inside the top (bank
+       3's readback answer, the crossbar's collision count into the
+       status counter); hold -37.0 ps at FF on 747 endpoints, 717 of
+       them from ports; the ECO repair on T23's SPEF reaches +5.2 and
+       +5.0 ps on placement estimates (T23e), its detailed route has not
+       run. T25's placement: setup +10.3 ps, hold -12.1 ps, ideal clocks
+     - The ports meet setup (3.3, T23). Hold at the ports binds the chip
+       until a routed strip meets it: T23's minimum input delays of
+       37.0 ps (south), 20.4 ps (north) and 35.6 ps (``ring_in``) at FF.
    * - 3
      - The partitions' FF views carry the late clock-to-output for the
        early one (T23f)
@@ -828,11 +900,12 @@ item says what it means for the chip.
        early arcs of their own.
    * - 4
      - Flat timing across the levels (T23f)
-     - func setup -129.8 ps at SS, inside the banks (their own -133.0
-       ps); hold as the top's run
-     - The strip misses 900 MHz at SS by about 130 ps until the banks'
-       post-route repair; flat setup at FF is +259.4 ps, and TT was not
-       run flat.
+     - func setup -129.8 ps at SS, inside R6's banks (their own -133.0
+       ps); hold as the top's run; R16f's bank meets setup on its own
+       (+11.5 ps, S8), not yet timed flat
+     - T23's strip misses 900 MHz at SS by about 130 ps inside its
+       banks; flat setup at FF is +259.4 ps, and TT was not run flat.
+       Flat timing closes only on the final layouts of all three levels.
    * - 5
      - Top slews (``lce_top:electrical``)
      - 160 pins over 320 ps at SS (worst 616 ps, the crossbar's slot data
@@ -842,61 +915,72 @@ item says what it means for the chip.
    * - 6
      - Ring clock leaf (``lce_top:clocks``)
      - clock slew 330.0 ps at TT on the 28 ring output register clock
-       pins (limit 60 ps); the leaf repeaters are in the tree stage but
-       in no layout
+       pins (limit 60 ps, T23); the leaf repeaters are in the tree stage
+       but in no routed layout (T25's tree under way)
      - ``ring_out``'s clock-to-output moves when the leaf is buffered;
        the margins of 4.2 are T23's.
    * - 7
      - Top IR (``lce_top:ir``)
-     - VSS 2.949% against 2.5% at the banks' modelled point, 3.33% with
-       the bank's own 0.38% against the 3% in all; PG9 estimated at
-       14.4 mV, not built; the drop from the bumps along M9 not modelled
+     - VSS 2.949% against 2.5% at the banks' modelled point (T23),
+       3.33% with the bank's own 0.38% (S5, R6) against the 3% in all;
+       PG9 estimated at 14.4 mV, not built; the drop from the bumps along
+       M9 not modelled
      - The 2.5% share is not yet shown met; the chip adds its own
        bump-to-M9 drop, which the figures leave out (6.3).
    * - 8
-     - DRC of the strip (``lce_top:drc``, ``lce_bank:drc``,
-       ``lce_xbar:drc``)
-     - the deck ran on 527 of the strip's 2,632 windows: the bank's own 6
+     - DRC of the strip (``lce_top:drc``, ``lce_xbar:drc``; the bank's
+       row closed in S8)
+     - T23: the deck ran on 527 of the strip's 2,632 windows: R6's own 6
        M4 bends and 1 V4 spacing in ``u_bank0`` and ``u_bank1`` (one
        macro, so in all four banks); the crossbar's 16 M4 hits in its own
-       run (S5); 112,663 markers in 15 rules that stock blocks break too,
-       not judged
-     - The merged GDS is not DRC-clean, and most of its area has not been
-       checked; the chip's own deck run over the strip will find at least
-       these.
+       run (S5, R5); 112,663 markers in 15 rules that stock blocks break
+       too, not judged. R16f passes the bank's own drc check (S8)
+     - T23's merged GDS is not DRC-clean, and most of its area has not
+       been checked; the chip's own deck run over the strip will find at
+       least these.
    * - 9
-     - Partition routing and LVS (``lce_bank:routing``, ``lce_bank:lvs``,
-       ``lce_xbar:routing``, ``lce_xbar:lvs``)
-     - bank: 33 router markers, 5 LVS shorts (VDD and VSS among them);
-       crossbar: 1,448 markers, 413 router shorts, 165 LVS shorts; the
-       crossbar's ECO route stopped on a segmentation fault (R7), the
-       bank's has not run
-     - The GDS carries these shorts, the bank's four times over. The top's
-       LVS passes because it traces the partitions to their pins only.
+     - Partition routing and LVS (``lce_xbar:routing``,
+       ``lce_xbar:lvs``; the bank's rows closed in S8)
+     - bank: R16f routed without a marker, LVS passes (S8); R6, in T23:
+       33 router markers, 5 LVS shorts (VDD and VSS among them).
+       Crossbar, R5: 1,448 markers, 413 router shorts, 165 LVS shorts;
+       its ECO route stopped on a segmentation fault (R7). X16 takes
+       R15b's route (961 markers after 8 iterations) through the
+       post-route ECO
+     - T23's GDS carries these shorts, R6's four times over; a strip on
+       R16f carries none of the bank's. The top's LVS passes because it
+       traces the partitions to their pins only.
    * - 10
-     - Partition slack, slew and clocks (``lce_bank:slack``,
-       ``lce_bank:electrical``, ``lce_bank:clocks``, the crossbar's rows)
-     - bank setup -133.0 ps at SS, 403 slew misses, port skew 90.4 ps,
-       clock slew 165 ps at TT; crossbar setup -121.6 ps, hold -7.4 ps,
-       187 slew misses, port skew 116.8 ps; ECO repairs on estimates
-       (R8), not routed
-     - The partitions' views, and so the top's timing of them, change
-       with their ECO.
+     - Partition slack, slew and clocks (the crossbar's rows; the bank's
+       closed in S8)
+     - bank R16f: setup +11.5 ps at SS, hold +5.0 ps at FF, slews and
+       clocks pass (S8); R6 (S5), in T23: setup -133.0 ps at SS, 403 slew
+       misses, port skew 90.4 ps, clock slew 165 ps at TT. Crossbar, R5
+       (S5): setup -121.6 ps, hold -7.4 ps, 187 slew misses, port skew
+       116.8 ps; on R15b's routed wires setup -106.0 ps; X16's ECO under
+       way
+     - The crossbar's views, and so the top's timing of it, change with
+       X16's ECO; T25 reads views of X16's repair stage (1.3).
    * - 11
      - Crossbar IR (``lce_xbar:ir``)
      - 0.77% against its 0.5% share, at the south-east output buffers
+       (S5, R5); X16's grid adds an M5 strap pair near the east core
+       edge, its figures to follow in Runs
      - The sum stays under 3% while the top's drop at the crossbar stays
        under 2.23%: 1.94% (13.6 mV, VSS) at its modelled point in T23's
-       sign-off. At the banks the sum is 3.33% on VSS (item 7).
+       sign-off. At the banks the sum is 3.33% on VSS (item 7, T23).
    * - 12
-     - Die-area goals (``lce_top:goals``, ``lce_bank:goals``,
-       ``lce_xbar:goals``); utilisation missed (README, Open)
-     - strip 260,318 against 215,000 um2; crossbar 17,159 against 7,700
-       (22% against 50%); the bank now meets its goal, 30,760 against
-       30,800 um2 (S8), in a layout that the strip does not yet hold
-     - The outline, the pin places and the M9 straps may change
-       (1.2, 2.3); the chip's floorplan should allow for the goal's
-       779.436 x 275.400 um as well as the current strip.
+     - Die-area goals (``lce_top:goals``, ``lce_xbar:goals``; the bank's
+       met in S8); utilisation missed (README, Open)
+     - strip 212,105 um2 at T25's floorplan (260,318 routed, T23) against
+       215,000 um2, but 4.62 : 1 against about 3.5 : 1; crossbar 12,643
+       um2 (X16, 30%) against 7,700 um2 (50%): three attempts at 50%
+       overflowed (R9a to R9c); the bank 30,760 against 30,800 um2 (S8,
+       R16f)
+     - The chip's floorplan should plan for T25's outline, 989.388 x
+       214.380 um (1.2), in place of T23's; it is frozen only when the
+       strip is routed. A crossbar nearer its goal would narrow the strip
+       and move its pins and M9 straps (2.3).
    * - 13
      - SRAM views
      - ``fakeram7_256x34`` and ``fakeram7_64x256`` are abstracts: no
@@ -910,13 +994,15 @@ item says what it means for the chip.
      - Device-level LVS and antenna checks of the strip are the chip's.
    * - 15
      - Hand-off target
-     - ``make views`` not written; no LEF or Liberty of the strip
-     - The chip reads the build's files of 1.3 until it is.
+     - ``make views`` writes the set and its manifest (1.3); not yet run
+       on final layouts; no target writes a LEF or Liberty of the strip
+     - The chip reads ``build/handoff`` once ``make signoff`` has run on
+       the final layouts, and the build's files of 1.3 until then.
    * - 16
      - Cell count (README, Open)
      - 253,391 cells at synthesis against a planned 110,000
      - Area and power above the statement's plan (6.4 is measured on
-       this netlist).
+       T23's netlist, 226,099 cells with the frozen RTL's banks).
    * - 17
      - Scan capture (README, Open: scan_en exception; Scan)
      - R4a is met by the tester, not checked by a bench; no chain flush
