@@ -193,6 +193,27 @@ bank synthesis 54,291 cells.
 Open
 ----
 
+- **This pass: crossbar ECO at 30%, strip on the new partitions.** The
+  crossbar's floorplan takes 30% and a 137.7 um core by default (R15a,
+  R15b). R15b's wires dropped 0.57% and 0.62% of the supply east of the
+  last M5 strap pair, 4.28 um from the core edge, against the partition's
+  0.5% (X16i); a strap pair copied into that gap
+  (``flow/scripts/edge_straps.tcl``, at the floorplan and in the
+  post-route ECO) gives 0.43%. The ECO on R15b (X16) repairs setup from
+  -106.0 to +36.3 ps and routes every net again; that route converged by 10 to 40% an iteration
+  and was stopped after 12 of 20 at 1,374 markers. A route that keeps
+  R15b's wires carries it on (X16k: 1,099 markers after one iteration),
+  so the keep-wires ECO failed in R7 and R16e on one of the repair's
+  edits, not yet found. A fresh build
+  with the pair at the floorplan reaches global route without overflow
+  at 61.1%, setup -6.1 ps after repair (X17). The strip, rebuilt on the
+  bank's signed-off layout and the 30% crossbar, is 989.388 x 214.380 um,
+  212,105 um2, within the 215,000 um2 goal (T25); the ring node's logic,
+  left free, had stalled placement at -2,571.7 ps and now sits in the
+  controller's region (T24); after the tree setup is -106.4 ps
+  (``u_xbar/slot_vld[1]`` into ``u_bank0``) and hold +9.1 ps; its route
+  was stopped after the first iteration (7,842 markers) for the crossbar's
+  ECO route. Runs, records X16 and T24/T25.
 - **Top timing and clock tree.** On the RTL of ``a73bfea`` T21 missed by
   216.1 ps at sign-off; T23 misses by 85.3 ps (55 endpoints) and holds
   -37.0 ps at FF, with no repair after the detailed route. What changed:
