@@ -92,7 +92,9 @@ shares. The pins stand by bit slice (section 1.3): slice b's port bits come
 down and up one column, its slot bits leave along one row, and its selects
 stand where the two meet, so each word crosses the block once, upright or
 across, whatever the outline. The height follows from the slot pins and a
-choice, the width from the area (runs, R9).
+choice, the width from the area (runs R9, R13a, R15a). The floorplan script
+has defaulted to R15a's outline since ``274160b``; the figures are those of
+its floorplan log (run X17).
 
 .. list-table::
    :header-rows: 1
@@ -115,23 +117,39 @@ choice, the width from the area (runs, R9).
      - 27,188 cells, of which 4,542 flip-flops, 27 clock gates and 3,032
        buffers
    * - Core height
-     - 125.820 um
-     - chosen, in whole row pairs: at 50% global route overflowed at 118.8
-       and 108.0 um (runs R9b, R9c: 84% of M2-M5); R9c's 108.0 um scaled
-       by 1.17 and its width by 1.19 routed (R9d: no overflow at 65%)
+     - 137.700 um
+     - chosen, in whole row pairs (``XBAR_CORE_HEIGHT``): at 50% global
+       route overflowed at 118.8 and 108.0 um (runs R9b, R9c: 84% of
+       M2-M5); R9c's 108.0 um scaled by 1.17 and its width by 1.19, to
+       125.82 um at 36%, routed globally (R9d: no overflow at 65%), but its
+       detailed route stood at 18,591 markers after four iterations (R13a);
+       at 137.7 um and 30% the global route has no overflow at 61.2% of
+       M2-M5 (R15a) and the detailed route falls to 961 markers in eight
+       iterations (R15b)
    * - Core width
-     - 80.460 um
-     - 3,644 um2 / 0.36 / 125.820 um, on the site grid
+     - 88.236 um
+     - 3,644 um2 / 0.30 / 137.700 um, on the site grid
+       (``XBAR_UTILISATION``)
    * - Utilisation
-     - 36.0%
+     - 30.0%
      - against the statement of work's 50% (7,700 um2 of die), missed
    * - Die
-     - 82.620 x 127.980 um, 10,574 um2
+     - 90.396 x 139.860 um, 12,643 um2
      - core and the 1.08 um margin
    * - Slot bands
-     - 21 of 5.99 um
-     - sqrt(271 x 125.820 / 80.460): each slice's tile square (section
+     - 21 of 6.56 um
+     - sqrt(271 x 137.700 / 88.236): each slice's tile square (section
        1.3)
+   * - Edge straps
+     - a VSS strap at x 86.880 um and a VDD strap at 87.072 um
+     - the grid's last M5 pair ends 4.28 um short of the core's east edge
+       (R15b's layout), more than half the 5.4 um pitch, so the pair is
+       copied into the middle of that gap, straps, vias and pins, at the
+       floorplan before the pins (``flow/scripts/edge_straps.tcl``; X17's
+       FLW-0902); the west gap, 2.64 um, keeps the grid (FLW-0901). On
+       R15b's route the static drop east of the last pair fell from 0.57%
+       (VDD) and 0.62% (VSS) to 0.43% with it (X16i). The bank keeps its
+       grid
 
 1.3 Pins
 ~~~~~~~~
@@ -178,7 +196,8 @@ over their edge and clear of the M5 straps, 0.3 um long.
        valids at the selects' position); position i in band i mod 21, each
        band's positions ascending, bands from south to north, so that slice
        i's row meets its column at band i mod 21; the order is written from
-       the floorplan by ``flow/scripts/pin_order.py``
+       the final database by ``flow/scripts/pin_order.py`` (``make
+       pin-orders``)
    * - ``lce_xbar``
      - east
      - M4
@@ -197,28 +216,30 @@ leaves every cell within 12.5 um of a tap, against the kit's 30 um.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The statement of work's utilisation rule, 53% for ``lce_bank`` and 50% for
-``lce_xbar``, applied to the synthesis of the RTL frozen at ``a73bfea``, by
-the arithmetic of the three floorplan scripts (``make outline``). The bank
+``lce_xbar``, applied to this pass's synthesis (the RTL frozen at
+``a73bfea`` with the bank's select-tree read of ``a594dd6``), by the
+arithmetic of the three floorplan scripts (``make outline``). The bank
 takes the plan's logic column of 76 um, the crossbar keeps the core height
 that its floorplan chose (section 1.2) and takes its width from the area, and
 the top places the partitions as its floorplan does, between bands of
 30.24 um, with channels of 10.8 um, the west region of 35.1 um for the
 controller and table and an east margin of 8.1 um.
 
-1. Inputs: the floorplan logs of R10f (bank; R10c's is alike) and R9d
-   (crossbar) and the top's floorplan (its first stage only) of the RTL of
-   ``a73bfea`` with both partitions' abstracts of their tree databases
-   (R10f, R9d). The partitions' RTL last changed in ``620edbf`` (bank) and
-   ``19bd4fb`` (crossbar), before their synthesis; the logs' areas equal
-   those of the synthesis netlists by the LEF sizes, 6,544.2 um2 of cells
-   and 9,336.6 um2 of SRAMs, and 3,643.7 um2.
-2. The same arithmetic at 53% on the SRAM stack with 4.32 um bands, at 36%
-   with the 125.82 um core, and with the partitions in use gives back the
-   dies in use, 203.256 x 151.200 um, 82.620 x 127.980 um and 984.636 x
-   213.840 um, to the nm. The script fails on each of 10 spoiled inputs
-   (``make selftest-outline``), among them a bank log without its
-   FLW-0304 line, one with R6's die of 184.680 x 214.380 um, and a
-   crossbar log whose die the arithmetic does not give back.
+1. Inputs: the floorplan logs of R16 (bank) and R15a (crossbar) and the
+   top's first floorplan stage of T25, on the partitions' abstracts of R16f
+   and of X16's repair stage (Integration notes, section 1.3). The
+   partitions' RTL last changed in ``a594dd6`` (bank) and ``19bd4fb``
+   (crossbar), before their synthesis; the logs' areas equal those of the
+   synthesis netlists by the LEF sizes, 6,948.7 um2 of cells and 9,336.6
+   um2 of SRAMs, and 3,643.7 um2.
+2. The same arithmetic at 54.3% on the SRAM stack with 4.32 um bands, at 30%
+   with the 137.7 um core, and with the partitions in use gives back the
+   dies in use, 202.716 x 151.740 um, 90.396 x 139.860 um and 989.388 x
+   214.380 um, to the nm. The self-test (``make selftest-outline``) feeds
+   the script 10 spoiled inputs, on each of which it must fail with its own
+   message, among them a bank log without its FLW-0304 line, one with R6's
+   die of 184.680 x 214.380 um, and a crossbar log whose die the arithmetic
+   does not give back.
 
 .. list-table::
    :header-rows: 1
@@ -232,62 +253,69 @@ controller and table and an east margin of 8.1 um.
      - Die area
    * - ``lce_bank``
      - 53%, logic column 76 um
-     - 142.506 x 210.600 um
-     - 144.666 x 212.760 um
+     - 142.506 x 216.000 um
+     - 144.666 x 218.160 um
      - 52.9%
-     - 203.256 x 151.200 um, 53%
-     - +0.2%
+     - 202.716 x 151.740 um, 54.3% (R16)
+     - +2.6%
    * - ``lce_xbar``
-     - 50%, core 125.82 um tall
-     - 57.942 x 125.820 um
-     - 60.102 x 127.980 um
+     - 50%, core 137.7 um tall
+     - 52.974 x 137.700 um
+     - 55.134 x 139.860 um
      - 50.0%
-     - 82.620 x 127.980 um, 36%
-     - -27.3%
+     - 90.396 x 139.860 um, 30% (R15a)
+     - -39.0%
    * - ``lce_xbar``
      - 50%, smallest core whose west and east edges hold their pins
      - 67.500 x 108.000 um
      - 69.660 x 110.160 um
      - 50.0%
-     - 82.620 x 127.980 um, 36%
-     - -27.4%
+     - 90.396 x 139.860 um, 30% (R15a)
+     - -39.3%
    * - ``lce_top``
      - partitions at 53% and 50%
-     - 725.436 x 273.240 um
-     - 727.596 x 275.400 um, 2.64:1
+     - 720.684 x 278.640 um
+     - 722.844 x 280.800 um, 2.57:1
      - \-
-     - 984.636 x 213.840 um, 4.60:1
-     - -4.8%
+     - 989.388 x 214.380 um, 4.62:1 (T25)
+     - -4.3%
 
 Findings:
 
-1. The bank fits at 53% with the 76 um column. The area sets a core 210.6 um
-   tall, 61.6 um more than the 140.4 um SRAM stack and its two 4.32 um bands
-   need (FLW-0303), and the 73.8 um between the halos keeps about 1,692 pin
-   slots for 328 pins at the north end and 335 at the south. What binds is
-   wire, not area: at 53% and 76 um the first RTL did not route (R1). The
-   bank in use has the same area turned on its side (section 1.1), 0.2%
-   larger by the grids; its column of 134.6 um holds 3,030 pin slots at
-   each end.
-2. The crossbar fits its pins at 50%: at 125.82 um its west and east edges
-   keep 1,310 slots for 1,120 pins each and the north and south edges 1,325
-   for up to 1,128; at the pin bound, 108.0 um, 1,124 and 1,544. What binds
+1. The bank fits at 53% with the 76 um column. The area sets a core 216.0 um
+   tall, 66.8 um more than the 149.232 um that the 140.592 um SRAM stack and
+   its two 4.32 um bands need (FLW-0303), and the 73.846 um between the
+   halos keeps 1,689 pin slots for 328 pins at the north end and 335 at the
+   south. What binds is wire, not area: at 53% and 76 um the first RTL did
+   not route (R1). The bank in use turns the area on its side (section 1.1)
+   at 54.3%, which the select-tree read's larger netlist takes to stay
+   within the goal of 30,800 um2, so the rule's outline is 2.6% larger; its
+   column keeps 3,018 pin slots at each end on the 131.896 um between the
+   halos.
+2. The crossbar fits its pins at 50%: at 137.7 um its west and east edges
+   keep 1,434 slots for 1,120 pins each and the north and south edges 1,215
+   for up to 1,128; at the pin bound, 108.0 um, 1,124 and 1,548. What binds
    is wire: laid out by bit slice, global route overflowed at 50% at 118.8
-   um and at the pin bound (R9b, R9c: 10,967 and 8,823, 84% of M2-M5) and
-   routed without overflow at 36% (R9d, 65%).
+   um and at the pin bound (R9b, R9c: 10,967 and 8,823, 84% of M2-M5). At
+   36% it routed globally without overflow (R9d, 65%), but its detailed
+   route stood at 18,591 markers after four iterations (R13a); at 30% the
+   global route has no overflow at 61.2% (R15a) and the detailed route
+   falls to 961 markers in eight iterations (R15b).
 3. At the rule's outline the top's row is as tall as a bank, so the
-   crossbar's height does not change it: 727.596 x 275.400 um. With the
-   bank in use (151.2 um) and the crossbar of R9d (127.98 um) the top is
-   984.636 x 213.840 um, 210,554 um2 against the locked 215,000 um2, but
-   4.60:1 against the plan's 3.5:1: the banks are wider than they are
-   tall. ``u_bank3``'s logic column stands 873.6 um from the west edge
-   (838.4 um in T23's strip, 646.0 um at the rule's outline), more than the
+   crossbar's height does not change it: 722.844 x 280.800 um, 2.57:1
+   (737.100 x 280.800 um with the crossbar at its pin bound). With the bank
+   in use (151.74 um) and the crossbar of R15a (139.86 um) the top is
+   989.388 x 214.380 um (T25), 212,105 um2 against the locked 215,000 um2,
+   but 4.62:1 against the plan's 3.5:1: the banks are wider than they are
+   tall. ``u_bank3``'s logic column stands 879.0 um from the west edge
+   (838.4 um in T23's strip, 641.3 um at the rule's outline), more than the
    650 um link of section 3, so the top's registers along the strip stay.
-4. Against the floorplans in use, the rule's outline is 0.2% larger than the
-   bank's die and saves 27.3% of the crossbar's (27.4% at its pin bound)
-   and 4.8% of the top's. The crossbar keeps 36%, at which it routes
-   globally (R9d), and its rule stays missed, as the Implementation plan,
-   section 5, records.
+4. Against the floorplans in use, the rule's outline is 2.6% larger than
+   the bank's die and saves 39.0% of the crossbar's (39.3% at its pin
+   bound) and 4.3% of the top's. The crossbar keeps 30%, at which its
+   global route has no overflow (R15a) and its detailed route falls to 961
+   markers in eight iterations (R15b; 18,591 after four at 36%, R13a), and
+   its rule stays missed, as the Implementation plan, section 5, records.
 
 2. Wire delay
 -------------
