@@ -249,10 +249,11 @@ At 53% utilisation the bank's core would be 142.5 x 203.0 um (planned 143 x
 170 um) and the crossbar's 60.4 x 121.0 um, but neither routed on M2-M5 at
 those figures (runs R1 to R4; the crossbar by bit slice at 50%, R9a to R9c).
 Through run R6 the bank's logic column was widened to 116 um at 41%. The bank
-is now at 53% on a core of 201.1 x 149.0 um, as tall as its SRAM stack, with
-its accumulator entries in an array (runs R10; Partition budgets, section
-1.1); the crossbar's core is 80.5 x 125.8 um at 36% (R9d; 109.7 x 151.2 um at
-22% in R5), and the statement of work's 50% for it is missed. The strip is
-939.7 x 277.0 um with R6's bank and R5's crossbar (T23) and 984.6 x 213.8 um
-with both new partitions (top floorplan only, 4.60:1; Partition budgets,
-section 1.5).
+is now at 54.3% on a core of 200.6 x 149.6 um, as tall as its SRAM stack, with
+its accumulator entries in an array and its read as a select tree (runs R10,
+R13, R16; Partition budgets, section 1.1); the crossbar's core is 88.2 x
+137.7 um at 30% (R15a; 80.5 x 125.8 um at 36% in R9d, which did not route in
+detail; 109.7 x 151.2 um at 22% in R5), and the statement of work's 50% for it
+is missed. The strip is 939.7 x 277.0 um with R6's bank and R5's crossbar
+(T23) and 989.4 x 214.4 um with both new partitions (floorplan of T25,
+4.62:1; Partition budgets, section 1.5).
