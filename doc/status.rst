@@ -203,8 +203,10 @@ Open
   -106.0 to +36.3 ps and routes every net again; that route converged by 10 to 40% an iteration
   and was stopped after 12 of 20 at 1,374 markers. A route that keeps
   R15b's wires carries it on (X16k: 1,099 markers after one iteration),
-  so the keep-wires ECO failed in R7 and R16e on one of the repair's
-  edits, not yet found. A fresh build
+  and R7's and R16e's kept wires broke on the repair stage's own
+  extraction, which drops the router's patches from the database it then
+  wrote (X16k); the repair reads the route stage's SPEF now, and a route
+  that keeps the other wires after it starts at 39,085 markers (X16r). A fresh build
   with the pair at the floorplan reaches global route without overflow
   at 61.1%, setup -6.1 ps after repair (X17). The strip, rebuilt on the
   bank's signed-off layout and the 30% crossbar, is 989.388 x 214.380 um,

@@ -55,6 +55,9 @@ lce_xbar_EDGE_STRAPS ?= 1
 # nets that the repair left, 0 routes every net again from its guide. Kept wires stopped
 # the router on both levels: 3,678,524 markers after the first iteration and connectivity
 # breaks on the bank (run R16e), as on the crossbar (R7); so every net is routed again.
+# Those databases had lost the router's patches to the repair stage's own extraction
+# (X16k), which it no longer runs; kept wires after it start at 39,085 markers on the
+# crossbar against 45,955 for every net (X16r), their later iterations not yet run.
 lce_bank_ECO_KEEP_WIRES ?= 0
 lce_xbar_ECO_KEEP_WIRES ?= 0
 # Setup margin of the ECO's repair, per level: on the bank, routing every net again moved
@@ -157,7 +160,7 @@ build/$(1)/6_grt.png: build/$(1)/6_grt.odb flow/scripts/grt_picture.tcl $(PARTIT
 	$$(call partition_stage,$(1),flow/scripts/grt_picture.tcl,6_grt_picture)
 
 $(1)-route: build/$(1)/6_final.odb
-build/$(1)/6_route.odb build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/6_grt.odb flow/scripts/route.tcl \
+build/$(1)/6_route.odb build/$(1)/6_route.spef build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: build/$(1)/6_grt.odb flow/scripts/route.tcl \
 		flow/scripts/parasitics.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/route.tcl,6_route,$(ROUTE_THREADS))
 
@@ -171,7 +174,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def
 # second stage's detailed route holds the whole routed block: on the crossbar about
 # 16 GB whatever the thread count (run R6).
 $(1)-eco: build/$(1)/6_eco_vt.odb
-build/$(1)/6_eco_repair.odb: build/$(1)/6_route.odb flow/scripts/eco_repair.tcl flow/scripts/parasitics.tcl \
+build/$(1)/6_eco_repair.odb: build/$(1)/6_route.odb build/$(1)/6_route.spef flow/scripts/eco_repair.tcl flow/scripts/parasitics.tcl \
 		flow/scripts/clock_balance.tcl flow/scripts/edge_straps.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/eco_repair.tcl,6_eco_repair)
 build/$(1)/6_eco.odb: build/$(1)/6_eco_repair.odb flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl \

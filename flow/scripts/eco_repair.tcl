@@ -79,8 +79,13 @@ set block [ord::get_db_block]
 # crossbar run R6), and ASAP7's libraries have none: the nets of R6's 167 slew and 136
 # hold buffers were timed without wires. The estimate comes first, on the layer RC of
 # load_constraints, and the SPEF replaces it on every net, as on the top (run T21e).
+# The SPEF is the route stage's (6_route.spef), not extracted here: extract_parasitics
+# drops the router's patches from the session's database, and this stage writes it. With
+# the wires kept, such a database gave the ECO route 3.9 and 3.7 million markers (R7,
+# R16e); R15b's route kept whole gave 1,099 markers after one iteration, and 1.4 million
+# at 30% of that iteration once extracted in the same session (run X16k).
 estimate_parasitics -placement
-load_routed_parasitics $build/6_eco_repair_before.spef
+read_routed_parasitics $build/6_route.spef
 report_routed_timing
 
 # SNAPSHOT

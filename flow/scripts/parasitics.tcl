@@ -7,10 +7,19 @@
 # rules serves every corner, as at sign-off ('signoff help timing'). The SDC's port
 # budgets count from the mean clock arrival at the registers, which the wires move, so
 # it is read again on the wires, and the SPEF after it ('signoff help timing').
+#
+# extract_parasitics drops the router's patches from the session's database ('signoff help
+# closing'): write every database before it, and never after it. A session that writes a
+# routed database after timing it reads a SPEF that another stage extracted
+# (read_routed_parasitics).
 proc load_routed_parasitics {spef} {
   global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+  read_routed_parasitics $spef
+}
+
+proc read_routed_parasitics {spef} {
   foreach pass {wires budgets} {
     foreach corner {SS FF} {
       read_spef -corner $corner $spef

@@ -27,5 +27,8 @@ write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # REPORTS
 load_routed_parasitics $build/6_final.spef
+# The route's own parasitics, for the post-route ECO's repair, which must not extract
+# (eco_repair.tcl); the ECO writes 6_final.spef again.
+file copy -force $build/6_final.spef $build/6_route.spef
 report_routed_timing
 report_cell_counts
