@@ -14,6 +14,13 @@ lce_xbar_ROUTE_ITERATIONS ?= 20
 GRT_REPAIR ?= 1
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 10
+# Setup margin of the repair at global route, per level. The crossbar's detailed route
+# takes setup at SS from -13.3 ps after that repair to -106.0 ps on its own extraction
+# (R15a, R15b: the 8:1 selects' routed detours in the densest third of the block), so its
+# repair at global route keeps 90 ps: +53.3 ps after it on the same tree (X18, X17's
+# -6.1 ps at no margin), no overflow. The bank moved by 20.8 ps (R16) and keeps none.
+lce_bank_GRT_SETUP_MARGIN ?= 0
+lce_xbar_GRT_SETUP_MARGIN ?= 90
 # Post-route ECO (flow/scripts/eco_repair.tcl): hold margin at FF for the top's flat
 # timing, 4 to 6 ps worse than a block alone ('signoff help closing', asap7 at size);
 # setup margin for the touched nets' new wires; slew and capacitance margin in percent
@@ -105,7 +112,7 @@ PARTITION_SCRIPTS := flow/scripts/session.tcl flow/scripts/checks.tcl flow/scrip
 # its picture through Qt's offscreen platform, as the machine has no display.
 partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
-	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) GRT_SETUP_MARGIN=$(or $($(1)_GRT_SETUP_MARGIN),$(SETUP_MARGIN)) HOLD_MARGIN=$(HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) EDGE_STRAPS=$($(1)_EDGE_STRAPS) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 

@@ -47,7 +47,8 @@ if {$::env(GRT_REPAIR)} {
     global_route -start_incremental
   }
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
+  # GRT_SETUP_MARGIN, per level (partition.mk): what the detailed route takes from setup.
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   if {$incremental} {
