@@ -65,13 +65,17 @@ lce_xbar_EDGE_STRAPS ?= 1
 # Those databases had lost the router's patches to the repair stage's own extraction
 # (X16k), which it no longer runs; kept wires after it start at 39,085 markers on the
 # crossbar against 45,955 for every net (X16r), their later iterations not yet run.
+# The crossbar's route of every net in the ECO converged more slowly than the route it
+# replaced (X16: 1,374 markers after 12 iterations, 3 h 29 min), so the crossbar keeps its
+# wires: the ECO's route carries on from the route stage's own wires and markers, and
+# routes the repair's nets among them (X19).
 lce_bank_ECO_KEEP_WIRES ?= 0
-lce_xbar_ECO_KEEP_WIRES ?= 0
+lce_xbar_ECO_KEEP_WIRES ?= 1
 # Setup margin of the ECO's repair, per level: on the bank, routing every net again moved
 # setup at SS by 40.3 ps, from the repair's +10.4 ps to -29.9 ps (run R16); the crossbar
-# routes every net again too (X16).
+# keeps the other nets' wires, so that only the repair's own nets move, and keeps 20 ps.
 lce_bank_ECO_SETUP_MARGIN ?= 40
-lce_xbar_ECO_SETUP_MARGIN ?= 40
+lce_xbar_ECO_SETUP_MARGIN ?= 20
 # The ECO's third stage (flow/scripts/eco_vt.tcl) swaps cells on paths under this setup
 # margin at SS to a faster flavour, while their outputs keep the hold guard, and keeps
 # SLVT under the share (the statement of work allows 28%).
