@@ -8,34 +8,51 @@ the ports and the rules are in Interface and function; the structure, the
 clocks and the floorplan in the Implementation plan; the port budgets in
 Partition budgets.
 
-**State.** This pass rebuilds the strip on new partitions; the strip is not
-yet routed on them.
+**State.** This pass rebuilds the strip on new partitions; the strip is
+routed on them (T26), on interim timing views of the crossbar, and not yet
+signed off.
 
 1. ``lce_bank``: SIGNOFF PASS, 28 checks passed (S8) on layout R16f: die
    202.716 x 151.740 um, 30,760 um2 against the goal of 30,800 um2; setup
    +11.5 ps at SS, hold +5.0 ps at FF.
-2. ``lce_xbar``: layout X16, R15a's floorplan at 30% with R15b's route,
-   then the post-route ECO with edge straps: die 90.396 x 139.860 um,
-   12,643 um2 against the goal of 7,700 um2. It is being routed and signed
-   off; its figures will follow in Runs (X16).
-3. ``lce_top``: being rebuilt as T24 and T25 on those partitions; floorplan,
-   placement and clock tree under way, not routed or signed off. T25's
-   floorplan: die 989.388 x 214.380 um, 212,105 um2, 4.62 : 1 (section
-   1.2). T25's placement: setup +10.3 ps, hold -12.1 ps, ideal clocks; its
-   global-route probe before the tree: no overflow, 20.0% of M2 to M7. The
-   ring node's registers but its output register now sit in the
-   controller's region at the west end (``40e834a``).
+2. ``lce_xbar``: layout X18, X17's floorplan at 30% (the edge strap pair
+   placed at the floorplan, before the pins) with the repair at global
+   route keeping 90 ps of setup margin: die 90.396 x 139.860 um, 12,643 um2
+   against the goal of 7,700 um2. Routed to 75 markers in 20 iterations
+   (61 of them in one spot, x 40 to 50 um, y 30 to 50 um); setup -31.6 ps
+   at SS, hold +4.0 ps at FF, 42 slew misses on the route's wires. Its
+   post-route ECO keeps the route's wires (X19): the repair reaches +20.2
+   ps at SS and +5.5 ps at FF; the ECO route (16,630 markers after its
+   first iteration) had not ended when this pass closed. The crossbar's
+   last sign-off run is still on the first pass's R5 (SIGNOFF OPEN, S5).
+3. ``lce_top``: rebuilt as T26 on those partitions: the bank's R16f and
+   the crossbar's X18 abstract (the edge straps' pins of X17's floorplan)
+   with interim timing views of X18's global route. Die 989.388 x 214.380
+   um, 212,105 um2, 4.62 : 1, as T25 (section 1.2). Routed clean in 7
+   iterations (1 h 34 min); on the route's extraction setup -54.7 ps at SS
+   (the crossbar's slot data into ``u_bank3`` and ``u_bank0``), hold -87.0
+   ps at SS on ``ring_out`` (the ring output registers clocked 180 ps
+   before the budget's reference register) and -13.5 ps at FF. Its ECO
+   repair on the interim views (T26e) reaches setup -45.3 ps at SS on 2
+   endpoints (``u_bank3/slot_lose_vld[1]``) and hold +5.0 ps at FF on
+   estimates; its ECO route had not ended when this pass closed. Not
+   signed off; the views are made again from the crossbar's final
+   database, after its ECO. T24 and T25 went before on the crossbar's
+   R15b and X16 views (T25's route stopped after its first iteration).
+   The ring node's registers but its output register sit in the
+   controller's region at the west end (``40e834a``, T24).
 4. T23 remains the last whole layout of the strip, routed to GDS and signed
    off whole at ``cc36861`` (RTL frozen at ``a73bfea``; bank layout R6,
    crossbar layout R5): SIGNOFF FAIL, 23 checks passed (Runs, T23 item 4).
 
-Section 1.2 gives T25's floorplan beside T23's routed outline. Every other
-figure below is T23's unless its row or sentence names another run, and
-none is final: the top's post-route ECO, the grid PG9, the resistance-aware
-global route (T23r1) and the ring clock leaf repeaters are in the flow but
-in no routed layout of the strip yet (section 7). Figures of the hand-off
-and the port timing were read from T23's DEF and sign-off tables by
-``scripts/def_edges.py`` and ``scripts/port_timing.py``
+Section 1.2 gives the T25/T26 outline beside T23's. Every other figure
+below is T23's unless its row or sentence names another run, and none is
+final: the top's post-route ECO, the grid PG9, the resistance-aware global
+route (T23r1) and the ring clock leaf repeaters are in the flow, but no
+strip built with them has been through sign-off (T26 is routed, its ECO
+route not ended; section 7). Figures of the hand-off and the port timing
+were read from T23's DEF and sign-off tables by ``scripts/def_edges.py``
+and ``scripts/port_timing.py``
 (runs/reports/lce_top_handoff_t23.txt). Slack is in ps; setup at SS, hold
 at FF unless said.
 
@@ -56,16 +73,17 @@ at the east end on ``ring_clk`` (10 ns). 25 SRAMs in all.
 1.2 Outline
 ~~~~~~~~~~~
 
-The strip of this pass is floorplanned and placed, its clock tree under
-way (T25); it is not routed. T23 is the last routed strip, and its figures
-stay beside T25's.
+The strip of this pass was floorplanned, placed and taken to its tree as
+T25, then rebuilt on the same die and routed as T26 (on the crossbar's
+interim views; not signed off). T23 is the last strip through sign-off,
+and its figures stay beside those of T25 and T26.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Now (floorplan, T25)
-     - Last routed strip (T23)
+     - Now (T25/T26; T26 routed)
+     - Last strip through sign-off (T23)
      - Goal
      - Source of the goal
    * - Die of the strip
@@ -96,7 +114,7 @@ stay beside T25's.
      - 30,800 um2
      - locked goal; met (S8)
    * - ``lce_xbar`` die
-     - 90.396 x 139.860 um, 12,643 um2 (X16: R15a's floorplan at 30%)
+     - 90.396 x 139.860 um, 12,643 um2 (X18: X17's floorplan at 30%)
      - 111.888 x 153.360 um, 17,159 um2 (R5)
      - 7,700 um2
      - locked goal; pending row ``lce_xbar:goals``
@@ -106,12 +124,13 @@ stay beside T25's.
      - at most 12 um
      - Implementation plan, section 4
 
-Hard instances, lower left corner from the die's. T25's floorplan log
-prints the die and the core, not the places; T25's places are derived from
-the floorplan script's arithmetic (``flow/scripts/floorplan_lce_top.tcl``)
-with the top's settings (margin 1.08 um, bands 30.24 um, west 35.1 um,
-channels 10.8 um, east 8.1 um; macros on a grid of 0.432 x 0.144 um),
-which gives back the logged die and core to the nm. T23's are as its DEF
+Hard instances, lower left corner from the die's. The floorplan logs of
+T25 and T26 print the same die and core, not the places; their places are
+derived from the floorplan script's arithmetic
+(``flow/scripts/floorplan_lce_top.tcl``) with the top's settings (margin
+1.08 um, bands 30.24 um, west 35.1 um, channels 10.8 um, east 8.1 um;
+macros on a grid of 0.432 x 0.144 um), which gives back the logged die and
+core to the nm. T23's are as its DEF
 places them.
 
 .. list-table::
@@ -119,7 +138,7 @@ places them.
 
    * - Instance
      - Master
-     - Place (um), T25, derived
+     - Place (um), T25/T26, derived
      - Place (um), T23
      - Orientation
    * - ``u_ctrl.u_table.u_macro``
@@ -153,8 +172,9 @@ places them.
      - 746.064, 31.392
      - N
 
-The outline is not frozen until the strip is routed on these partitions.
-T25's die is 1.3% under the locked 215,000 um2 but 4.62 : 1 against about
+The outline is not frozen until the strip is routed on the partitions'
+final layouts; T26 is routed on the crossbar's interim views. The T25/T26
+die is 1.3% under the locked 215,000 um2 but 4.62 : 1 against about
 3.5 : 1: the banks of R16f are wider than they are tall. Against T23 the
 strip is 49.680 um wider and 62.640 um lower, and every north and south pin
 moves with the quarters of the core width (section 2.3), as do the M9
@@ -215,18 +235,21 @@ written.
    * - LEF of the partitions
      - ``lce_bank.lef``, ``lce_xbar.lef``
      - ``views/lce_bank.lef``, ``views/lce_xbar.lef``: R6, R5 in T23's
-       build; R16f's and X16's in T25's, the crossbar's from X16's repair
-       stage (its edge-strap pins: 17 M5 supply pins a net, 16 in R15a's
-       floorplan)
-     - the crossbar's from X16's final database
+       build; R16f's and X16's in T25's (the crossbar's from X16's repair
+       stage, 17 M5 supply pins a net with its edge straps); R16f's and
+       X18's in T26's, the crossbar's with the edge straps' pins of X17's
+       floorplan
+     - the crossbar's from its final database, after its ECO (X19)
    * - Liberty of the partitions, SS, TT, FF
      - ``lce_bank_{SS,TT,FF}.lib``, ``lce_xbar_{SS,TT,FF}.lib``, each
        corner written in a session of its own, the clock port without a
        driving cell (SS at 0.63 V, 100 C)
      - ``views/``: R6, R5 in T23's build; R16f's and X16's in T25's, the
-       crossbar's from X16's repair stage
-     - the crossbar's from X16's final database; early arcs: the FF views
-       carry the late clock-to-output for the early one too (T23f)
+       crossbar's from X16's repair stage; R16f's and X18's in T26's, the
+       crossbar's interim views of X18's global route
+     - the crossbar's from its final database, after its ECO (X19); early
+       arcs: the FF views carry the late clock-to-output for the early one
+       too (T23f)
    * - SPEF, SS, TT, FF
      - ``LEVEL_{SS,TT,FF}.spef`` of every level, sign-off's own
        extraction. The three files of a level are equal byte for byte: the
@@ -329,13 +352,15 @@ The floorplan stages no longer write them.
 1. ``lce_bank``: regenerated from R16f's signed-off database: 328 pins on
    the north edge, 335 on the south, 37 M5 supply pins a net.
 2. ``lce_xbar``: still the table of R9d's floorplan (15 M5 supply pins a
-   net); it follows from X16's final database, whose edge straps give 17 a
-   net (16 in R15a's floorplan).
+   net); it follows from the crossbar's final database, X18's route after
+   its ECO (X19), whose pins are those of X17's floorplan, with the edge
+   strap pair placed before the pins (X16's edge straps gave 17 supply
+   pins a net, 16 in R15a's floorplan).
 3. ``lce_top``: still T23's, written from T23's floorplan; T23's DEF
    carries the same 2,334 pins, none moved (``scripts/def_edges.py``,
-   which fails on a pin that differs). T25's outline (section 1.2) moves
-   every pin; the table written from the strip's final database is the
-   chip team's pin map, and the figures of 2.2 are T23's until then.
+   which fails on a pin that differs). The T25/T26 outline (section 1.2)
+   moves every pin; the table written from the strip's final database is
+   the chip team's pin map, and the figures of 2.2 are T23's until then.
 
 The partitions' pins are inside the strip: their tables record the top's
 interface to them (Partition budgets, sections 1.1 and 1.3), not the
@@ -361,8 +386,9 @@ chip's.
      - signals; supply straps, 0.12 um pairs every 10.8 um, and the
        table's own every 1.08 um
      - signals; pins on M5 (north and south ends); supply straps, 0.12 um
-       pairs every 5.4 um, which are the partitions' supply pins (X16's
-       crossbar: one more pair near its east core edge, 17 pins a net)
+       pairs every 5.4 um, which are the partitions' supply pins (the
+       crossbar from X16 on: one more pair near its east core edge, at the
+       floorplan from X17 on; 17 pins a net in X16)
    * - M6
      - signals (the only horizontal signal layer over the partitions);
        west and east pins; pads of the M5 to M8 stacks
@@ -871,10 +897,12 @@ item says what it means for the chip.
    * - 1
      - Crossbar and strip not signed off (pending rows ``lce_top:levels``
        and every other row below)
-     - the bank SIGNOFF PASS, 28 checks passed (S8, R16f); the crossbar
-       being routed and signed off in X16 (its last run SIGNOFF OPEN, S5,
-       R5); the strip T24/T25 not routed; T23, the last whole strip,
-       SIGNOFF FAIL, 23 checks passed
+     - the bank SIGNOFF PASS, 28 checks passed (S8, R16f); the
+       crossbar's last run still on R5 (SIGNOFF OPEN, S5): X18 routed to
+       75 markers, its ECO route (X19) not ended; the strip routed clean
+       on the crossbar's interim views (T26), its ECO route (T26e) not
+       ended; T23, the last strip through sign-off, SIGNOFF FAIL, 23
+       checks passed
      - Every hand-off file of the strip is first-pass; none is for
        release.
    * - 2
@@ -884,10 +912,17 @@ item says what it means for the chip.
        status counter); hold -37.0 ps at FF on 747 endpoints, 717 of
        them from ports; the ECO repair on T23's SPEF reaches +5.2 and
        +5.0 ps on placement estimates (T23e), its detailed route has not
-       run. T25's placement: setup +10.3 ps, hold -12.1 ps, ideal clocks
+       run. T26 (routed, interim crossbar views): setup -54.7 ps at SS
+       (the crossbar's slot data into ``u_bank3`` and ``u_bank0``), hold
+       -87.0 ps at SS on ``ring_out`` (the ring output registers clocked
+       180 ps before the budget's reference register) and -13.5 ps at FF
+       on south port inputs; its ECO repair (T26e) reaches setup -45.3 ps
+       (2 endpoints, ``u_bank3/slot_lose_vld[1]``) and hold +5.0 ps at FF
+       on estimates, its route not ended
      - The ports meet setup (3.3, T23). Hold at the ports binds the chip
        until a routed strip meets it: T23's minimum input delays of
        37.0 ps (south), 20.4 ps (north) and 35.6 ps (``ring_in``) at FF.
+       T26's ``ring_out`` misses its minimum delay of 0 by 87.0 ps at SS.
    * - 3
      - The partitions' FF views carry the late clock-to-output for the
        early one (T23f)
@@ -909,16 +944,19 @@ item says what it means for the chip.
    * - 5
      - Top slews (``lce_top:electrical``)
      - 160 pins over 320 ps at SS (worst 616 ps, the crossbar's slot data
-       to ``u_bank3``); T23e leaves 35 on estimates; the
-       resistance-aware global route (T23r1) is not yet routed in detail
+       to ``u_bank3``); T23e leaves 35 on estimates. T26: 154 slew
+       misses on the route's wires, 2 after its ECO repair on estimates
+       (T26e)
      - Inside the strip; the timing of those nets moves with the repair.
    * - 6
      - Ring clock leaf (``lce_top:clocks``)
      - clock slew 330.0 ps at TT on the 28 ring output register clock
-       pins (limit 60 ps, T23); the leaf repeaters are in the tree stage
-       but in no routed layout (T25's tree under way)
+       pins (limit 60 ps, T23); the leaf repeaters are in the tree stage;
+       T26 (routed, not signed off) clocks the ring output registers 180
+       ps before the budget's reference register
      - ``ring_out``'s clock-to-output moves when the leaf is buffered;
-       the margins of 4.2 are T23's.
+       the margins of 4.2 are T23's (T26: hold -87.0 ps at SS on
+       ``ring_out``).
    * - 7
      - Top IR (``lce_top:ir``)
      - VSS 2.949% against 2.5% at the banks' modelled point (T23),
@@ -944,9 +982,12 @@ item says what it means for the chip.
      - bank: R16f routed without a marker, LVS passes (S8); R6, in T23:
        33 router markers, 5 LVS shorts (VDD and VSS among them).
        Crossbar, R5: 1,448 markers, 413 router shorts, 165 LVS shorts;
-       its ECO route stopped on a segmentation fault (R7). X16 takes
-       R15b's route (961 markers after 8 iterations) through the
-       post-route ECO
+       its ECO route stopped on a segmentation fault (R7). At 30%: X18
+       ends 20 iterations with 75 markers (36 end-of-line keep-outs, 23
+       metal spacings, 8 shorts; 61 of them at x 40 to 50 um, y 30 to 50
+       um); its ECO route, which keeps the route's wires (X19), stood at
+       16,630 markers after the first iteration and had not ended in this
+       pass (X16's route of every net was stopped at 1,374 after 12)
      - T23's GDS carries these shorts, R6's four times over; a strip on
        R16f carries none of the bank's. The top's LVS passes because it
        traces the partitions to their pins only.
@@ -957,30 +998,37 @@ item says what it means for the chip.
        clocks pass (S8); R6 (S5), in T23: setup -133.0 ps at SS, 403 slew
        misses, port skew 90.4 ps, clock slew 165 ps at TT. Crossbar, R5
        (S5): setup -121.6 ps, hold -7.4 ps, 187 slew misses, port skew
-       116.8 ps; on R15b's routed wires setup -106.0 ps; X16's ECO under
-       way
+       116.8 ps. X18 (30%, 90 ps of setup margin at global route):
+       setup -31.6 ps at SS, hold +4.0 ps at FF, 42 slew misses on the
+       route's wires (the route took 84.9 ps of setup, R15b's 92.7 ps);
+       X19's repair reaches +20.2 ps at SS and +5.5 ps at FF, its route
+       not ended
      - The crossbar's views, and so the top's timing of it, change with
-       X16's ECO; T25 reads views of X16's repair stage (1.3).
+       its final database after the ECO; T26 reads interim views of
+       X18's global route (1.3); on T26's worst setup path 462 ps from
+       the crossbar's clock pin to its slot output at SS.
    * - 11
      - Crossbar IR (``lce_xbar:ir``)
      - 0.77% against its 0.5% share, at the south-east output buffers
-       (S5, R5); X16's grid adds an M5 strap pair near the east core
-       edge, its figures to follow in Runs
+       (S5, R5); an M5 strap pair near the east core edge gives 0.43% on
+       R15b's wires (X16i); X17's floorplan places it before the pins, so
+       X18 carries it; not yet signed off
      - The sum stays under 3% while the top's drop at the crossbar stays
        under 2.23%: 1.94% (13.6 mV, VSS) at its modelled point in T23's
        sign-off. At the banks the sum is 3.33% on VSS (item 7, T23).
    * - 12
      - Die-area goals (``lce_top:goals``, ``lce_xbar:goals``; the bank's
        met in S8); utilisation missed (README, Open)
-     - strip 212,105 um2 at T25's floorplan (260,318 routed, T23) against
+     - strip 212,105 um2 (T25/T26, T26 routed; T23 260,318) against
        215,000 um2, but 4.62 : 1 against about 3.5 : 1; crossbar 12,643
-       um2 (X16, 30%) against 7,700 um2 (50%): three attempts at 50%
+       um2 (X18, 30%) against 7,700 um2 (50%): three attempts at 50%
        overflowed (R9a to R9c); the bank 30,760 against 30,800 um2 (S8,
        R16f)
-     - The chip's floorplan should plan for T25's outline, 989.388 x
-       214.380 um (1.2), in place of T23's; it is frozen only when the
-       strip is routed. A crossbar nearer its goal would narrow the strip
-       and move its pins and M9 straps (2.3).
+     - The chip's floorplan should plan for the T25/T26 outline, 989.388
+       x 214.380 um (1.2), in place of T23's; it is frozen only when the
+       strip is routed on the partitions' final layouts (T26 is on the
+       crossbar's interim views). A crossbar nearer its goal would narrow
+       the strip and move its pins and M9 straps (2.3).
    * - 13
      - SRAM views
      - ``fakeram7_256x34`` and ``fakeram7_64x256`` are abstracts: no

@@ -193,29 +193,45 @@ bank synthesis 54,291 cells.
 Open
 ----
 
-- **This pass: crossbar ECO at 30%, strip on the new partitions.** The
+- **This pass: crossbar at 30%, strip on the new partitions.** The
   crossbar's floorplan takes 30% and a 137.7 um core by default (R15a,
   R15b). R15b's wires dropped 0.57% and 0.62% of the supply east of the
   last M5 strap pair, 4.28 um from the core edge, against the partition's
   0.5% (X16i); a strap pair copied into that gap
   (``flow/scripts/edge_straps.tcl``, at the floorplan and in the
-  post-route ECO) gives 0.43%. The ECO on R15b (X16) repairs setup from
-  -106.0 to +36.3 ps and routes every net again; that route converged by 10 to 40% an iteration
-  and was stopped after 12 of 20 at 1,374 markers. A route that keeps
-  R15b's wires carries it on (X16k: 1,099 markers after one iteration),
-  and R7's and R16e's kept wires broke on the repair stage's own
-  extraction, which drops the router's patches from the database it then
-  wrote (X16k); the repair reads the route stage's SPEF now, and a route
-  that keeps the other wires after it starts at 39,085 markers (X16r). A fresh build
-  with the pair at the floorplan reaches global route without overflow
-  at 61.1%, setup -6.1 ps after repair (X17). The strip, rebuilt on the
-  bank's signed-off layout and the 30% crossbar, is 989.388 x 214.380 um,
-  212,105 um2, within the 215,000 um2 goal (T25); the ring node's logic,
-  left free, had stalled placement at -2,571.7 ps and now sits in the
-  controller's region (T24); after the tree setup is -106.4 ps
-  (``u_xbar/slot_vld[1]`` into ``u_bank0``) and hold +9.1 ps; its route
-  was stopped after the first iteration (7,842 markers) for the crossbar's
-  ECO route. Runs, records X16 and T24/T25.
+  post-route ECO) gives 0.43%. R15b's detailed route took 92.7 ps of setup
+  from its global route (-13.3 to -106.0 ps at SS). The ECO on it (X16)
+  repaired to +36.3 ps, but its route of every net was stopped after 12
+  of 20 iterations at 1,374 markers; R7's and R16e's kept wires had broken
+  on the repair stage's own extraction, which drops the router's patches
+  (X16k), and the repair now reads the route stage's SPEF (X16r). A fresh
+  build with the pair at the floorplan reaches global route without
+  overflow at 61.1% (X17). On X17's tree the repair at global route keeps
+  90 ps of setup margin (X18, ``lce_xbar_GRT_SETUP_MARGIN``,
+  ``28b64ac``): +53.3 ps at SS, no overflow at 61.15%. X18's detailed
+  route ends 20 iterations with 75 markers, 61 of them at x 40 to 50 um,
+  y 30 to 50 um; on its wires setup -31.6 ps at SS (the route took 84.9
+  ps), hold +4.0 ps at FF, 42 slew misses, SLVT 3.3% of the cells. Its
+  post-route ECO keeps the route's wires with 20 ps of setup margin (X19,
+  ``lce_xbar_ECO_KEEP_WIRES`` 1, ``1970726``): the repair reaches +20.2
+  ps at SS and +5.5 ps at FF; the ECO route stood at 16,630 markers after
+  its first iteration and had not ended when this pass closed. The
+  crossbar's last sign-off run is still on R5 (SIGNOFF OPEN, S5). The
+  strip, rebuilt on the bank's signed-off layout and the 30% crossbar, is
+  989.388 x 214.380 um, 212,105 um2, within the 215,000 um2 goal (T25,
+  T26); the ring node's logic, left free, had stalled placement at
+  -2,571.7 ps and now sits in the controller's region (T24); T25, on
+  X16's views, was stopped after its route's first iteration (7,842
+  markers). On the crossbar's X18 abstract and interim timing views of
+  X18's global route the strip routes clean in 7 iterations (T26, 1 h 34
+  min): setup -54.7 ps at SS (the crossbar's slot data into ``u_bank3``
+  and ``u_bank0``), hold -87.0 ps at SS on ``ring_out`` (the ring output
+  registers clocked 180 ps before the budget's reference register) and
+  -13.5 ps at FF. Its ECO repair on those views (T26e) reaches setup
+  -45.3 ps at SS on 2 endpoints (``u_bank3/slot_lose_vld[1]``) and hold
+  +5.0 ps at FF on estimates; its ECO route had not ended in this pass.
+  The top's views are made again from the crossbar's final database,
+  after its ECO. Runs, records X16, T24/T25, X18/X19 and T26.
 - **Top timing and clock tree.** On the RTL of ``a73bfea`` T21 missed by
   216.1 ps at sign-off; T23 misses by 85.3 ps (55 endpoints) and holds
   -37.0 ps at FF, with no repair after the detailed route. What changed:
