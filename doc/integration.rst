@@ -35,7 +35,8 @@ signed off.
    before the budget's reference register) and -13.5 ps at FF. Its ECO
    repair on the interim views (T26e) reaches setup -45.3 ps at SS on 2
    endpoints (``u_bank3/slot_lose_vld[1]``) and hold +5.0 ps at FF on
-   estimates; its ECO route had not ended when this pass closed. Not
+   estimates; its route of every net (clean in 7 iterations) then gave
+   setup -96.9 ps and hold -24.5 ps at SS, -1.2 ps at FF. Not
    signed off; the views are made again from the crossbar's final
    database, after its ECO. T24 and T25 went before on the crossbar's
    R15b and X16 views (T25's route stopped after its first iteration).
@@ -900,8 +901,8 @@ item says what it means for the chip.
      - the bank SIGNOFF PASS, 28 checks passed (S8, R16f); the
        crossbar's last run still on R5 (SIGNOFF OPEN, S5): X18 routed to
        75 markers, its ECO route (X19) not ended; the strip routed clean
-       on the crossbar's interim views (T26), its ECO route (T26e) not
-       ended; T23, the last strip through sign-off, SIGNOFF FAIL, 23
+       on the crossbar's interim views (T26) and again after its ECO
+       (T26e: setup -96.9 ps, hold -24.5 ps at SS); T23, the last strip through sign-off, SIGNOFF FAIL, 23
        checks passed
      - Every hand-off file of the strip is first-pass; none is for
        release.
@@ -918,7 +919,8 @@ item says what it means for the chip.
        180 ps before the budget's reference register) and -13.5 ps at FF
        on south port inputs; its ECO repair (T26e) reaches setup -45.3 ps
        (2 endpoints, ``u_bank3/slot_lose_vld[1]``) and hold +5.0 ps at FF
-       on estimates, its route not ended
+       on estimates; after its route of every net setup -96.9 ps and
+       hold -24.5 ps at SS, -1.2 ps at FF (T26e)
      - The ports meet setup (3.3, T23). Hold at the ports binds the chip
        until a routed strip meets it: T23's minimum input delays of
        37.0 ps (south), 20.4 ps (north) and 35.6 ps (``ring_in``) at FF.
@@ -945,8 +947,8 @@ item says what it means for the chip.
      - Top slews (``lce_top:electrical``)
      - 160 pins over 320 ps at SS (worst 616 ps, the crossbar's slot data
        to ``u_bank3``); T23e leaves 35 on estimates. T26: 154 slew
-       misses on the route's wires, 2 after its ECO repair on estimates
-       (T26e)
+       misses on the route's wires, 2 after its ECO repair on estimates,
+       16 after its route (T26e)
      - Inside the strip; the timing of those nets moves with the repair.
    * - 6
      - Ring clock leaf (``lce_top:clocks``)

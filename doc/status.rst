@@ -229,7 +229,8 @@ Open
   registers clocked 180 ps before the budget's reference register) and
   -13.5 ps at FF. Its ECO repair on those views (T26e) reaches setup
   -45.3 ps at SS on 2 endpoints (``u_bank3/slot_lose_vld[1]``) and hold
-  +5.0 ps at FF on estimates; its ECO route had not ended in this pass.
+  +5.0 ps at FF on estimates; its route of every net, clean in 7
+  iterations, then gave setup -96.9 ps and hold -24.5 ps at SS.
   The top's views are made again from the crossbar's final database,
   after its ECO. Runs, records X16, T24/T25, X18/X19 and T26.
 - **Top timing and clock tree.** On the RTL of ``a73bfea`` T21 missed by
