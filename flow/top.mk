@@ -167,6 +167,11 @@ ECO_ENV = ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) ECO_HOLD_MARGIN=
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT)
 
+# The second stage's wires (flow/scripts/eco_route_lce_top.tcl): 0 routes every net again,
+# 1 keeps the wires that the repair left. Every net again moved T26's setup by 51.6 ps
+# (T26e); kept wires on the top are on trial (T26k).
+lce_top_ECO_KEEP_WIRES ?= 0
+
 lce_top-eco: $(TOP_BUILD)/6_eco.odb
 
 $(TOP_BUILD)/6_eco_repair.odb: $(TOP_BUILD)/6_route.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) \
@@ -177,6 +182,7 @@ $(TOP_BUILD)/6_eco_repair.odb: $(TOP_BUILD)/6_route.odb $(ECO_SPEF_SS) $(ECO_SPE
 # partitions' ECO does.
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco_repair.odb $(TOP_SDC) $(SESSION) flow/scripts/eco_route_lce_top.tcl \
     $(lce_top_GDS)
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD_ROUTE) flow/scripts/eco_route_lce_top.tcl 2>&1 \
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_KEEP_WIRES=$(lce_top_ECO_KEEP_WIRES) \
+	  $(OPENROAD_ROUTE) flow/scripts/eco_route_lce_top.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/6_eco_route.log
 	$(call stream_gds,lce_top)

@@ -14,19 +14,25 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # WIRES
-# The router does not take up wires that stay: on the crossbar's repaired database its
-# first iteration ended with 3,911,950 markers against 35,784 for a route from guides
-# alone, then stopped on connectivity breaks (R7); and untouched nets whose pins lose
-# their access points stop an ECO route with DRT-1231 ('signoff help closing', asap7 at
-# size). Every signal wire is removed and each net routed again along its guide: the
-# untouched nets' guides of the route stage, the touched ones' of the first stage's
-# incremental route. A routable net without a guide would be left open, so it stops
-# the stage.
+# ECO_KEEP_WIRES 0 (top.mk): every signal wire is removed and each net routed again along
+# its guide, the untouched nets' guides of the route stage, the touched ones' of the first
+# stage's incremental route. On T26 that route, clean in 7 iterations, moved setup at SS by
+# 51.6 ps from the repair's estimate (T26e). ECO_KEEP_WIRES 1: the wires that the repair
+# left stay and the touched nets are routed among them, as the crossbar's ECO does (X19);
+# the repair stage reads the route's SPEF and extracts nothing, which kept wires need
+# (extraction drops the router's patches, X16k). A routable net with neither wires nor a
+# guide would be left open, so it stops the stage.
+set keep [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
 set block [ord::get_db_block]
 set removed 0
+set kept 0
 set unguided {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
+    continue
+  }
+  if { $keep && [$net getWire] ne "NULL" } {
+    incr kept
     continue
   }
   if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
@@ -40,11 +46,37 @@ foreach net [$block getNets] {
 if { [llength $unguided] } {
   utl::error FLW 740 "[llength $unguided] routable nets without a guide: [lrange $unguided 0 9]"
 }
-utl::info FLW 741 "wires of $removed nets removed; every net is routed along its guide"
+utl::info FLW 741 "wires of $removed nets removed, of $kept kept; the others are routed along their guides"
 
 # DETAILED ROUTE
 # ASAP7's technology LEF has no antenna rules, so no antenna repair runs (route stage).
-detailed_route -output_drc $build/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# With kept wires, a pin that a kept wire leaves without an access point stops the router
+# (DRT-1231): that net's wires are removed and the route starts again, at most 20 times,
+# as in the partitions' ECO route.
+for {set try 0} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/6_eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} msg]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set hits [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$text\n$msg"]
+  if {!$keep || $hits eq "" || $try >= 20} {
+    error "detailed route stopped after $try access retries: $msg"
+  }
+  set pin [lindex $hits end]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {"\\" ""} $pin]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "DRT-1231 at $pin, whose net has no wires left to remove"
+  }
+  set net [$iterm getNet]
+  odb::dbWire_destroy [$net getWire]
+  utl::warn FLW 744 "DRT-1231 at $pin: wires of net [$net getName] removed, route started again"
+}
 write_db $build/6_eco.odb
 
 # FILL
