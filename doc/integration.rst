@@ -23,7 +23,8 @@ signed off.
    at SS, hold +4.0 ps at FF, 42 slew misses on the route's wires. Its
    post-route ECO keeps the route's wires (X19): the repair reaches +20.2
    ps at SS and +5.5 ps at FF; the ECO route (16,630 markers after its
-   first iteration) had not ended when this pass closed. The crossbar's
+   first iteration, 260 after 13 of 20) had not ended when this pass
+   closed. The crossbar's
    last sign-off run is still on the first pass's R5 (SIGNOFF OPEN, S5).
 3. ``lce_top``: rebuilt as T26 on those partitions: the bank's R16f and
    the crossbar's X18 abstract (the edge straps' pins of X17's floorplan)
@@ -988,8 +989,8 @@ item says what it means for the chip.
        ends 20 iterations with 75 markers (36 end-of-line keep-outs, 23
        metal spacings, 8 shorts; 61 of them at x 40 to 50 um, y 30 to 50
        um); its ECO route, which keeps the route's wires (X19), stood at
-       16,630 markers after the first iteration and had not ended in this
-       pass (X16's route of every net was stopped at 1,374 after 12)
+       260 markers after 13 of 20 iterations (16,630 after the first)
+       when this pass closed (X16's route of every net was stopped at 1,374 after 12)
      - T23's GDS carries these shorts, R6's four times over; a strip on
        R16f carries none of the bank's. The top's LVS passes because it
        traces the partitions to their pins only.

@@ -214,8 +214,9 @@ Open
   ps), hold +4.0 ps at FF, 42 slew misses, SLVT 3.3% of the cells. Its
   post-route ECO keeps the route's wires with 20 ps of setup margin (X19,
   ``lce_xbar_ECO_KEEP_WIRES`` 1, ``1970726``): the repair reaches +20.2
-  ps at SS and +5.5 ps at FF; the ECO route stood at 16,630 markers after
-  its first iteration and had not ended when this pass closed. The
+  ps at SS and +5.5 ps at FF; the ECO route fell from 16,630 markers after
+  its first iteration to 260 after 13 of 20 when this pass closed
+  (stopped, not written). The
   crossbar's last sign-off run is still on R5 (SIGNOFF OPEN, S5). The
   strip, rebuilt on the bank's signed-off layout and the 30% crossbar, is
   989.388 x 214.380 um, 212,105 um2, within the 215,000 um2 goal (T25,

@@ -169,7 +169,8 @@ ECO_ENV = ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) ECO_HOLD_MARGIN=
 
 # The second stage's wires (flow/scripts/eco_route_lce_top.tcl): 0 routes every net again,
 # 1 keeps the wires that the repair left. Every net again moved T26's setup by 51.6 ps
-# (T26e); kept wires on the top are on trial (T26k).
+# (T26e); with kept wires the first iteration left 10,612 markers against 7,447 (T26k,
+# not run to its end), so the top routes every net.
 lce_top_ECO_KEEP_WIRES ?= 0
 
 lce_top-eco: $(TOP_BUILD)/6_eco.odb
