@@ -10,6 +10,12 @@ ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 8
 lce_bank_ROUTE_ITERATIONS ?= 20
 lce_xbar_ROUTE_ITERATIONS ?= 20
+# Iterations of the post-route ECO's detailed route (flow/scripts/eco_route.tcl). The
+# crossbar's kept-wire ECO route still fell by 10 to 40% an iteration when it stood at 260
+# markers after 13 (X19), as its route stage did at its cap of 20 (X18: 101, then 75), so
+# it runs to the stock flow's end iteration, 64; the router stops earlier at no markers.
+lce_bank_ECO_ROUTE_ITERATIONS ?= 20
+lce_xbar_ECO_ROUTE_ITERATIONS ?= 64
 # Repair at global route, 1 or 0.
 GRT_REPAIR ?= 1
 SETUP_MARGIN ?= 0
@@ -116,7 +122,7 @@ PARTITION_SCRIPTS := flow/scripts/session.tcl flow/scripts/checks.tcl flow/scrip
 # its picture through Qt's offscreen platform, as the machine has no display.
 partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
-	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) GRT_SETUP_MARGIN=$(or $($(1)_GRT_SETUP_MARGIN),$(SETUP_MARGIN)) HOLD_MARGIN=$(HOLD_MARGIN) \
+	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) ECO_ROUTE_ITERATIONS=$($(1)_ECO_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) GRT_SETUP_MARGIN=$(or $($(1)_GRT_SETUP_MARGIN),$(SETUP_MARGIN)) HOLD_MARGIN=$(HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) EDGE_STRAPS=$($(1)_EDGE_STRAPS) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 

@@ -46,7 +46,7 @@ set retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_R
 for {set try 0} {1} {incr try} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build/6_eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} msg]
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} msg]
   set text [utl::teeStringEnd]
   if {!$failed} {
     break
