@@ -30,11 +30,12 @@ set table [[$block findInst u_ctrl.u_table.u_macro] findITerm clk]
 $table disconnect
 
 # TREE
-# The top's own trunk to taps in both bands (trunk_lce_top.tcl); the builder
-# builds below the taps that have many sinks and below every gate, and ring_clk
-# whole.
+# The top's own trunk to taps in both bands, and ring_clk's to its near and
+# far taps (trunk_lce_top.tcl); the builder builds below the taps that have
+# many sinks and below every gate.
 set roots [build_trunk]
-set clock_nets [concat $roots [gated_clock_nets] [list [[$block findBTerm ring_clk] getNet]]]
+set ring_roots [build_ring_trunk ring_clk]
+set clock_nets [concat $roots [gated_clock_nets] $ring_roots]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets \

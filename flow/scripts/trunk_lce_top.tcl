@@ -166,6 +166,9 @@ proc build_trunk { } {
   set north [expr { ($row_top + [trunk_um [$core yMax]]) / 2 }]
   set south [expr { ([trunk_um [$core yMin]] + $row_bottom) / 2 }]
   set west [expr { ($x0 + [lindex $partitions 0 0]) / 2 }]
+  # For the ring clock's trunk (build_ring_trunk).
+  set ::trunk_bands [list $north $south]
+  set ::trunk_west $west
   set channels {}
   foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
     lappend channels [expr { ([lindex $left 2] + [lindex $right 0]) / 2 }]
@@ -284,6 +287,96 @@ proc build_trunk { } {
   }
   puts [format "clock trunk: %d buffers, split at (%.1f, %.1f) um, %d taps" \
     [llength $::trunk_buffers] $split_x $split_y [llength $::trunk_taps]]
+  return $roots
+}
+
+# RING CLOCK TRUNK
+# ring_clk reaches two places: the ring node's registers and its two gates
+# beside the port at the west edge, and the eight ring output registers at
+# the east edge, 975 um away. Given the port's whole net, the builder rooted
+# an H-tree at x = 462 um: the ring outputs' clock ran 1,627 um, ten runs of
+# 95 to 207 um, the gated registers' 124 um over 24 of its delay buffers and
+# 7 of the balance's. The stage's clock wire (set_wire_rc -clock -layer M5:
+# 19.3 ohm/um, 0.172 fF/um) is slower than the routed runs on M6 and M7
+# (13.1 to 15.3 ohm/um, 0.10 to 0.22 fF/um in T26's extraction): balanced
+# within 24 ps on it, the ring outputs came 217 ps sooner routed and the gated
+# registers 13 ps: the ring outputs 182 ps before the port budgets' reference
+# register at SS, hold -87.0 ps on ring_out (runs T26, T27).
+# Here the port's sinks go to two taps, near and far, each the same wire
+# length from a split point in a band, so that the wire model's error is
+# common to both, and the balance pads with buffers alone: 688.8 to 710.2 ps
+# on the estimate, 628.0 to 646.8 ps on the global route (T27). Returns the
+# taps' nets with more sinks than the trunk's direct limit, for the builder.
+proc build_ring_trunk { clock } {
+  set block [ord::get_db_block]
+  set saved $::trunk_buffers
+  set port [[$block findBTerm $clock] getNet]
+  set box [[lindex [[lindex [$port getBTerms] 0] getBPins] 0] getBBox]
+  set px [trunk_um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set py [trunk_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set near {}
+  set far {}
+  foreach iterm [$port getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [trunk_um $x]
+    set y [trunk_um $y]
+    # Within one repeater hop of the port: near.
+    if { abs($x - $px) + abs($y - $py) <= $::trunk_hop } {
+      lappend near [list $iterm $x $y]
+    } else {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if { ![llength $far] || ![llength $near] } {
+    puts "$clock trunk: all [expr { [llength $near] + [llength $far] }] sinks in one place, no trunk"
+    return [list $port]
+  }
+  set centres {}
+  foreach group [list $near $far] {
+    set sx 0.0
+    set sy 0.0
+    foreach member $group {
+      set sx [expr { $sx + [lindex $member 1] }]
+      set sy [expr { $sy + [lindex $member 2] }]
+    }
+    lappend centres [list [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]]
+  }
+  lassign $centres near_centre far_centre
+  lassign $near_centre nx ny
+  lassign $far_centre fx fy
+  # Split point in the band that makes the legs' vertical parts shortest, at
+  # equal Manhattan length to both centres; the legs run along the band and
+  # then down a free column (trunk_run), the partitions lying between.
+  set band_y {}
+  foreach y $::trunk_bands {
+    if { $band_y eq {} || abs($y - $ny) + abs($y - $fy) < abs($band_y - $ny) + abs($band_y - $fy) } {
+      set band_y $y
+    }
+  }
+  set sx [expr { ($nx + $fx + abs($band_y - $fy) - abs($band_y - $ny)) / 2.0 }]
+  set sx [expr { min(max($sx, min($nx, $fx)), max($nx, $fx)) }]
+  foreach member [concat $near $far] {
+    [lindex $member 0] disconnect
+  }
+  set root [trunk_buffer ${clock}_trunk_root $::trunk_west $py $port]
+  set split [trunk_run ${clock}_trunk_split $::trunk_west $py $sx $band_y $root]
+  set roots {}
+  foreach side {near far} group [list $near $far] centre [list $near_centre $far_centre] {
+    lassign $centre cx cy
+    set tap [trunk_run ${clock}_trunk_$side $sx $band_y $cx $cy $split]
+    foreach member $group {
+      [lindex $member 0] connect $tap
+    }
+    if { [llength $group] > $::trunk_direct } {
+      lappend roots $tap
+    }
+    puts [format "%s trunk: %s tap at (%.1f, %.1f) um, %d sinks, %.1f um from the split at (%.1f, %.1f) um" $clock \
+      $side $cx $cy [llength $group] [expr { abs($cx - $sx) + abs($cy - $band_y) }] $sx $band_y]
+  }
+  set ::trunk_buffers $saved
   return $roots
 }
 
