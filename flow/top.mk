@@ -132,13 +132,19 @@ $(TOP_BUILD)/5_cts_clock_%.txt: $(TOP_BUILD)/5_cts.odb flow/scripts/clock_report
 	CLOCK_ODB=$< CORNER=$* $(OPENROAD) flow/scripts/clock_report_lce_top.tcl > $@ 2>&1
 
 # ROUTING
+# Setup margin of the route stage's repair at global route, in ps: the detailed
+# route moved T26's worst setup by 51.6 ps from the repair's estimate (T26e). On
+# T26's tree database with the crossings repeated again, 40 took the repair to
+# +44.0 ps on the first global route with 21 flavour swaps, and the second global
+# route to +14.5 ps against +7.3 ps with 0 (runs T28, T28m40).
+ROUTE_SETUP_MARGIN ?= 40
 lce_top-route: $(TOP_BUILD)/6_final.odb
 
 $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
     $(TOP_BUILD)/6_route.spef &: \
-    $(TOP_BUILD)/5_cts.odb $(SESSION) flow/scripts/route_lce_top.tcl
-	HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD_ROUTE) flow/scripts/route_lce_top.tcl 2>&1 \
-	  | tee $(TOP_BUILD)/6_route.log
+    $(TOP_BUILD)/5_cts.odb $(SESSION) flow/scripts/route_lce_top.tcl flow/scripts/crossings_lce_top.tcl
+	HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+	  $(OPENROAD_ROUTE) flow/scripts/route_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/6_route.log
 
 # GDS
 # The partitions' own GDS stands in for their abstracts.

@@ -1,6 +1,7 @@
 source flow/scripts/session_lce_top.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clear_lce_top.tcl
+source flow/scripts/crossings_lce_top.tcl
 
 set build $::env(TOP_BUILD)
 # RESUME=grt starts at the detailed route from the saved 6_grt.odb: global
@@ -11,7 +12,27 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
+# ROUTE_STOP=grt ends the stage once 6_grt.odb is written (trials of the global
+# route and its repair, which need no detailed route).
+set stop_at_grt [expr { [info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt" }]
 if { !$resume } {
+
+# CROSSINGS
+# The crossbar's single-bank outputs repeated again along the channel and band
+# before the route (crossings_lce_top.tcl). On T26's tree database the second
+# global route's setup at SS went from -59.0 to +7.3 ps, the slot data's worst
+# from -59.0 to +169.7 ps, overflow from 27 to 0 (runs T28, T28base).
+# ROUTE_CROSSINGS=0 keeps placement's chains.
+if { ![info exists ::env(ROUTE_CROSSINGS)] || $::env(ROUTE_CROSSINGS) } {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  rebuild_crossings
+  clear_partitions
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks from M4 (run T2); M8 and M9 carry power only.
@@ -38,8 +59,10 @@ write_db $build/6_grt_first.odb
 # parasitics; its repeaters leave the partitions before legalising, and the
 # whole route runs again: the incremental route stopped on GRT-0228 (an edge
 # at 65,534) during the repair (run T21b), as the bank's did (GRT-0229, R6).
+# ROUTE_SETUP_MARGIN in ps (top.mk; 0 when unset, as before).
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+set setup_margin [expr { [info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 0 }]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 # Hold is repaired on placement estimates, as at the tree: on the global route's
 # parasitics the resizer ran 25 minutes without ending its first pass over 1,321
 # hold endpoints (run T21b).
@@ -58,6 +81,9 @@ report_checks -path_delay max -group_path_count 5
 report_tns -max
 report_tns -min
 write_db $build/6_grt.odb
+if { $stop_at_grt } {
+  return
+}
 }
 
 # DETAILED ROUTE
