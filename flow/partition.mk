@@ -101,6 +101,12 @@ ECO_VT_SETUP_GUARD ?= 30
 lce_bank_GRT_INCREMENTAL ?= 0
 lce_xbar_GRT_INCREMENTAL ?= 0
 
+# Free sites kept on each side of the AND-OR muxes whose inputs are all short M1 stubs on
+# adjacent columns (AO221, AO222x2, AO32x1; flow/scripts/access_pad.tcl), in every
+# legalisation from the placement stage's repair on; 0 is off.
+lce_bank_ACCESS_PAD ?= 0
+lce_xbar_ACCESS_PAD ?= 0
+
 lce_bank_MACROS := fakeram7_64x256
 lce_xbar_MACROS :=
 lce_bank_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -123,7 +129,7 @@ PARTITION_SCRIPTS := flow/scripts/session.tcl flow/scripts/checks.tcl flow/scrip
 partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
 	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) ECO_ROUTE_ITERATIONS=$($(1)_ECO_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) GRT_SETUP_MARGIN=$(or $($(1)_GRT_SETUP_MARGIN),$(SETUP_MARGIN)) HOLD_MARGIN=$(HOLD_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) EDGE_STRAPS=$($(1)_EDGE_STRAPS) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) EDGE_STRAPS=$($(1)_EDGE_STRAPS) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) ACCESS_PAD=$($(1)_ACCESS_PAD) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 
 define partition_rules
@@ -149,7 +155,8 @@ build/$(1)/3_scan.odb: build/$(1)/2_floorplan.odb flow/scripts/scan.tcl $(PARTIT
 	$$(call partition_stage,$(1),flow/scripts/scan.tcl,3_scan)
 
 $(1)-place: build/$(1)/4_place.odb
-build/$(1)/4_place.odb: build/$(1)/3_scan.odb flow/scripts/place.tcl flow/scripts/entry_array.tcl $(PARTITION_SCRIPTS)
+build/$(1)/4_place.odb: build/$(1)/3_scan.odb flow/scripts/place.tcl flow/scripts/entry_array.tcl flow/scripts/access_pad.tcl \
+		$(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/place.tcl,4_place)
 
 $(1)-report: build/$(1)/4_place.png
@@ -158,7 +165,7 @@ build/$(1)/4_place.png: build/$(1)/4_place.odb flow/scripts/report.tcl $(PARTITI
 
 $(1)-cts: build/$(1)/5_cts.odb
 build/$(1)/5_cts.odb: build/$(1)/4_place.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl \
-		flow/scripts/gate_clones.tcl $(PARTITION_SCRIPTS)
+		flow/scripts/gate_clones.tcl flow/scripts/access_pad.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/cts.tcl,5_cts)
 
 # Clocks after the tree at one corner, on placement wires (flow/scripts/clock_report.tcl):
@@ -169,7 +176,7 @@ build/$(1)/5_cts_clock_%.txt: build/$(1)/5_cts.odb flow/scripts/clock_report.tcl
 	grep -E '^(lce_|clock slew|port registers|gated branches)' $$@.log > $$@
 
 $(1)-grt: build/$(1)/6_grt.odb
-build/$(1)/6_grt.odb: build/$(1)/5_cts.odb flow/scripts/grt.tcl $(PARTITION_SCRIPTS)
+build/$(1)/6_grt.odb: build/$(1)/5_cts.odb flow/scripts/grt.tcl flow/scripts/access_pad.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/grt.tcl,6_grt)
 
 # The global router's congestion map (flow/scripts/grt_picture.tcl routes again, about a minute).
@@ -192,7 +199,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def
 # 16 GB whatever the thread count (run R6).
 $(1)-eco: build/$(1)/6_eco_vt.odb
 build/$(1)/6_eco_repair.odb: build/$(1)/6_route.odb build/$(1)/6_route.spef flow/scripts/eco_repair.tcl flow/scripts/parasitics.tcl \
-		flow/scripts/clock_balance.tcl flow/scripts/edge_straps.tcl $(PARTITION_SCRIPTS)
+		flow/scripts/clock_balance.tcl flow/scripts/edge_straps.tcl flow/scripts/access_pad.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/eco_repair.tcl,6_eco_repair)
 build/$(1)/6_eco.odb: build/$(1)/6_eco_repair.odb flow/scripts/eco_route.tcl flow/scripts/parasitics.tcl \
 		$(PARTITION_SCRIPTS)

@@ -1,10 +1,12 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/access_pad.tcl
 source flow/scripts/clock_balance.tcl
 source flow/scripts/gate_clones.tcl
 
 read_db $build/4_place.odb
 load_constraints
+pad_access_masters
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M5 -clock M4-M5
 

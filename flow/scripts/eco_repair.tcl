@@ -1,5 +1,6 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/access_pad.tcl
 source flow/scripts/parasitics.tcl
 source flow/scripts/clock_balance.tcl
 source flow/scripts/edge_straps.tcl
@@ -69,6 +70,7 @@ proc registers_to_leaves {} {
 read_db $build/6_route.odb
 set ::clock_tree_built 1
 load_constraints
+pad_access_masters
 set_routing_layers -signal M2-M5 -clock M4-M5
 set block [ord::get_db_block]
 

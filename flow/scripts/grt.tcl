@@ -1,9 +1,11 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/access_pad.tcl
 
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 load_constraints
+pad_access_masters
 set block [ord::get_db_block]
 
 # The routed wires move the mean clock arrival that the port budgets count from, so the SDC

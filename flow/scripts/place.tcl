@@ -2,6 +2,7 @@ source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/pins.tcl
 source flow/scripts/entry_array.tcl
+source flow/scripts/access_pad.tcl
 
 read_db $build/3_scan.odb
 load_constraints
@@ -224,6 +225,8 @@ if {[llength $entry_anchors]} {
 }
 
 # REPAIR
+# The pin access padding (access_pad.tcl, ACCESS_PAD) holds in every legalisation from here.
+pad_access_masters
 repair_design
 detailed_placement
 estimate_parasitics -placement
