@@ -103,9 +103,12 @@ lce_xbar_GRT_INCREMENTAL ?= 0
 
 # Free sites kept on each side of the AND-OR muxes whose inputs are all short M1 stubs on
 # adjacent columns (AO221, AO222x2, AO32x1; flow/scripts/access_pad.tcl), in every
-# legalisation from the placement stage's repair on; 0 is off.
+# legalisation from the placement stage's repair on; 0 is off. On the crossbar 40 of X18's 75
+# route markers lay on or beside such cells, 140 of the 210 in its hotspot with a neighbour
+# nearer than two sites; two sites leave none (placement of X18's scan database, run XH),
+# at no change in the tile's cell area, pins or global-route use. The bank left no marker.
 lce_bank_ACCESS_PAD ?= 0
-lce_xbar_ACCESS_PAD ?= 0
+lce_xbar_ACCESS_PAD ?= 2
 
 lce_bank_MACROS := fakeram7_64x256
 lce_xbar_MACROS :=
