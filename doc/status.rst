@@ -234,6 +234,31 @@ Open
   iterations, then gave setup -96.9 ps and hold -24.5 ps at SS.
   The top's views are made again from the crossbar's final database,
   after its ECO. Runs, records X16, T24/T25, X18/X19 and T26.
+- **Next pass: the crossbar's hotspot, the top's ring clock and
+  crossings.** X19's kept-wire ECO route, allowed 64 iterations
+  (``261a736``), stalls where X18's route left its markers: 117 after 16
+  iterations, 168 after 22 (X19r, stopped). That spot holds 173 of the
+  block's 238 AO221x1, whose five inputs are short M1 stubs on adjacent
+  columns and reach M2 on the same two or three tracks; 40 of X18's 75
+  markers lie on their pins, 17 on the word gates' clock roots (XH). Two
+  sites of pin access padding on the AO221, AO222x2 and AO32x1 cells
+  (``lce_xbar_ACCESS_PAD``, ``ab5801a``) clear every close neighbour
+  without changing the spot's cell area or global-route use; X20, built
+  so from X18's scan database, reaches global route at +67.6 ps with no
+  overflow, and its detailed route was under way at the pass's end. In
+  the top, T26's H-tree for ``ring_clk`` made the ring outputs' latency
+  almost all wire and the ring node's almost all buffers, and the tree
+  stage's M5 clock wire is slower than the routed M6 and M7 runs, so the
+  outputs came 182 ps early; ``ring_clk`` now has its own trunk with equal
+  wire to a near and a far tap (T27). The crossbar's single-bank outputs
+  are repeated again before global route, BUFx12f at most 150 um apart
+  along channel and band (T28). On the crossbar's X18 route views, T29
+  routes clean in 7 iterations with setup +22.3 ps at SS, hold +21.1 ps
+  at SS and -26.3 ps at FF (bank readback); its ECO repair reaches +5.0
+  ps at FF on estimates. Open in the top: the same clock wire model on
+  ``clk`` (the answer register 140 ps early at T29's global route), and
+  the route of every net in the ECO. Runs, records X19r/XH/X20, T27/T28
+  and T29.
 - **Top timing and clock tree.** On the RTL of ``a73bfea`` T21 missed by
   216.1 ps at sign-off; T23 misses by 85.3 ps (55 endpoints) and holds
   -37.0 ps at FF, with no repair after the detailed route. What changed:
