@@ -245,7 +245,8 @@ Open
   (``lce_xbar_ACCESS_PAD``, ``ab5801a``) clear every close neighbour
   without changing the spot's cell area or global-route use; X20, built
   so from X18's scan database, reaches global route at +67.6 ps with no
-  overflow, and its detailed route was under way at the pass's end. In
+  overflow, and its detailed route stood at 360 markers after 14 of 20 iterations
+  (X18: 346) at the pass's end. In
   the top, T26's H-tree for ``ring_clk`` made the ring outputs' latency
   almost all wire and the ring node's almost all buffers, and the tree
   stage's M5 clock wire is slower than the routed M6 and M7 runs, so the
@@ -254,8 +255,8 @@ Open
   are repeated again before global route, BUFx12f at most 150 um apart
   along channel and band (T28). On the crossbar's X18 route views, T29
   routes clean in 7 iterations with setup +22.3 ps at SS, hold +21.1 ps
-  at SS and -26.3 ps at FF (bank readback); its ECO repair reaches +5.0
-  ps at FF on estimates. Open in the top: the same clock wire model on
+  at SS and -26.3 ps at FF (bank readback); its ECO, every net routed
+  again, ends at +21.1 ps at SS and -3.7 ps at FF on one endpoint (T29e). Open in the top: the same clock wire model on
   ``clk`` (the answer register 140 ps early at T29's global route), and
   the route of every net in the ECO. Runs, records X19r/XH/X20, T27/T28
   and T29.
