@@ -101,6 +101,21 @@ ECO_VT_SETUP_GUARD ?= 30
 lce_bank_GRT_INCREMENTAL ?= 0
 lce_xbar_GRT_INCREMENTAL ?= 0
 
+# Clock gates of more than this many sinks are split at placement into clones, each on a
+# compact group of its flops (flow/scripts/gate_split.tcl); 0 is off. The crossbar's 16 word
+# gates clock 270 to 273 flops each over 82 x 127 um, and all 16 trees were rooted in one
+# 10 x 10 um square at x 40-50, y 66-76 um, and 17 of X18's 75 route markers lay on their
+# root nets (XH). Recursive bisection halves a group, so 270 to 273 sinks end in groups of
+# 16 to 18 for any limit from 18 to 32 and of 33 to 35 for any from 35 to 67 (X20's
+# placement). The tree stage builds a tree only for a gated net of 24 sinks or more
+# (cts.tcl), so groups of 16 to 18 would hang on their gate alone, over half-perimeters of
+# 32 to 67 um: one driver over 44 um left 82 ps of clock slew at SS on the bank even as a
+# BUFx16f (R10a), against sign-off's 60 ps at TT. At 64 each word gate becomes 8 gates of
+# 33 to 35 sinks (59 to 81 um), each with its own tree, and the queue's 64-entry gate (14 um
+# of mean sink wire, X20's tree) stays whole. The bank is not split.
+lce_bank_GATE_SPLIT_SINKS ?= 0
+lce_xbar_GATE_SPLIT_SINKS ?= 64
+
 # Free sites kept on each side of the AND-OR muxes whose inputs are all short M1 stubs on
 # adjacent columns (AO221, AO222x2, AO32x1; flow/scripts/access_pad.tcl), in every
 # legalisation from the placement stage's repair on; 0 is off. On the crossbar 40 of X18's 75
@@ -133,6 +148,7 @@ partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
 	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) ECO_ROUTE_ITERATIONS=$($(1)_ECO_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) GRT_SETUP_MARGIN=$(or $($(1)_GRT_SETUP_MARGIN),$(SETUP_MARGIN)) HOLD_MARGIN=$(HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) EDGE_STRAPS=$($(1)_EDGE_STRAPS) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) ACCESS_PAD=$($(1)_ACCESS_PAD) \
+	GATE_SPLIT_SINKS=$(or $($(1)_GATE_SPLIT_SINKS),0) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 
 define partition_rules
@@ -159,7 +175,7 @@ build/$(1)/3_scan.odb: build/$(1)/2_floorplan.odb flow/scripts/scan.tcl $(PARTIT
 
 $(1)-place: build/$(1)/4_place.odb
 build/$(1)/4_place.odb: build/$(1)/3_scan.odb flow/scripts/place.tcl flow/scripts/entry_array.tcl flow/scripts/access_pad.tcl \
-		$(PARTITION_SCRIPTS)
+		flow/scripts/gate_split.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/place.tcl,4_place)
 
 $(1)-report: build/$(1)/4_place.png

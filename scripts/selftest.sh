@@ -30,5 +30,23 @@ if grep -q "^FAIL .*\(edge\|edges\):" build/selftest/check_good_xbar.log || [ "$
   echo "SELFTEST FAIL: the good crossbar floorplan did not pass the bit-slice rules"; status=1
 fi
 
+# CLOCK GATE SPLIT (flow/scripts/gate_split.tcl) ON THE CROSSBAR'S FLOORPLAN
+# A load left open by a spoiled move must stop the split on FLW-0533.
+GOOD_ODB=build/lce_xbar/2_floorplan.odb GATE_SPLIT_SINKS=64 \
+  openroad -no_init -exit tests/cases/gate_split_open.tcl > build/selftest/gate_split_open.log 2>&1
+if ! grep -q "FLW-0533" build/selftest/gate_split_open.log || grep -q "^gate split: no error" build/selftest/gate_split_open.log; then
+  echo "SELFTEST FAIL: the clock gate split passed an open clock sink"; status=1
+fi
+# A buffer on a word gate's clock moves whole with its 40 loads, and every register keeps a
+# gate of the original's master and inputs.
+GOOD_ODB=build/lce_xbar/2_floorplan.odb GATE_SPLIT_SINKS=64 \
+  openroad -no_init -exit tests/cases/gate_split_buffer.tcl > build/selftest/gate_split_buffer.log 2>&1 || status=1
+grep -q "FLW-0532\] 16 clock gates of more than 64 sinks split" build/selftest/gate_split_buffer.log \
+  || { echo "SELFTEST FAIL: the clock gate split did not split the 16 word gates"; status=1; }
+grep -q "^gate split check: [0-9]* registers behind gates, 0 with another" build/selftest/gate_split_buffer.log \
+  || { echo "SELFTEST FAIL: a register lost its clock gate's function in the split"; status=1; }
+grep -q "^gate split check: buffer on .*, 40 loads behind it" build/selftest/gate_split_buffer.log \
+  || { echo "SELFTEST FAIL: the clock gate split broke up a buffer's loads"; status=1; }
+
 [ $status -eq 0 ] && echo "SELFTEST PASS" || echo "SELFTEST FAIL"
 exit $status

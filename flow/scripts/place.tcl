@@ -3,6 +3,7 @@ source flow/scripts/checks.tcl
 source flow/scripts/pins.tcl
 source flow/scripts/entry_array.tcl
 source flow/scripts/access_pad.tcl
+source flow/scripts/gate_split.tcl
 
 read_db $build/3_scan.odb
 load_constraints
@@ -61,6 +62,12 @@ if {$::env(LEVEL) eq "lce_bank" && [env_or ENTRY_COLUMNS 16] > 0} {
 # PLACEMENT FOR THE CHAINS
 # A first placement without timing puts the flops where the chains are ordered.
 global_placement -density $density -pad_left 1 -pad_right 1
+
+# CLOCK GATE SPLIT
+# Each clock gate of more than GATE_SPLIT_SINKS sinks (per level in partition.mk; 0 is off)
+# is cut into clones by its flops' places (gate_split.tcl), before the chains below take
+# each clone's flops as a gate of their own.
+split_clock_gates [env_or GATE_SPLIT_SINKS 0]
 
 # SCAN CHAINS
 # SCAN_ORDER=strip (set per level in partition.mk): the flops are cut by x into one strip per
