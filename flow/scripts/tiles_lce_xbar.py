@@ -70,7 +70,8 @@ def kinds_of(inst):
         return ["tap"]
     if master.startswith(("SDF", "DFF", "ICG")):
         kinds.append("flop")
-    if name.startswith(("clkbuf", "clkload")) or "u_icg" in name or master.startswith("ICG"):
+    # By master: the clock gate split's enable buffers carry their gate's name (gate_split.tcl).
+    if name.startswith(("clkbuf", "clkload")) or master.startswith("ICG"):
         kinds.append("clock")
     if name.startswith("hold"):
         kinds.append("hold")
