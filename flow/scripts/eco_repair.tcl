@@ -1,6 +1,7 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/access_pad.tcl
+source flow/scripts/grt_regions.tcl
 source flow/scripts/parasitics.tcl
 source flow/scripts/clock_balance.tcl
 source flow/scripts/edge_straps.tcl
@@ -124,6 +125,7 @@ foreach inst [$block getInsts] {
 # Hold keeps ECO_HOLD_MARGIN at FF beyond the SDC's 8 ps of uncertainty: flat timing read
 # hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing',
 # asap7 at size). Setup keeps ECO_SETUP_MARGIN for the touched nets' new wires.
+adjust_global_route_regions
 global_route -start_incremental
 # Clock gates whose registers arrive early take buffers first (clock_balance.tcl), so
 # that hold is repaired on the clock that sign-off will see; with CLOCK_BALANCE=0

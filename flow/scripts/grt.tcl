@@ -1,6 +1,7 @@
 source flow/scripts/session.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/access_pad.tcl
+source flow/scripts/grt_regions.tcl
 
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
@@ -25,6 +26,7 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # left and reports it, and the detailed router's iterations are capped, so that the pass
 # reaches a layout; its violations are counted at sign-off.
 set_global_routing_layer_adjustment M2-M5 0.10
+adjust_global_route_regions
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/6_grt_congestion.rpt -verbose
 estimate_global
 report_worst_slack -max -digits 1
