@@ -136,6 +136,21 @@ lce_xbar_ACCESS_PAD ?= 2
 lce_bank_GRT_REGIONS ?=
 lce_xbar_GRT_REGIONS ?= 40 30 50 50 M2-M3 0.35
 
+# Timing- and routability-driven placement after the fanout trees (flow/scripts/place.tcl):
+# incremental, rudy or grt. The incremental call finds every cell placed and the placer skips
+# it (GPL-0156), on both levels in every run read (R16, X15 to X21, XG), so the only placement
+# was the first one, before the trees' 7,197 buffers. The crossbar runs the placer's
+# iterations again from the placed cells, on the global router's estimate at the route
+# stage's capacities with GRT_REGIONS. From XG's scan database, in x 40-50, y 30-50 um: cell
+# area 0.44 to 0.38 of the tile (block 0.38), signal pins 16.2 to 12.8 per um2 (block 10.4),
+# cells of four or more inputs 41.8 to 26.5 per 5 um tile (block 15.4); the densest 10 x 20
+# um window anywhere 16.7 to 13.7 pins per um2; placed wire 481 to 419 mm, global route 657
+# to 551 mm at 62.0 to 51.6% use, no overflow; setup after the repair at global route -38.9
+# to +65.2 ps, hold +7.5 to +6.5 ps (XG, XP5). On RUDY the window kept 0.40, 13.3 and 28.1
+# (XP4). The bank keeps the skipped call.
+lce_bank_PLACE_ROUTABILITY ?= incremental
+lce_xbar_PLACE_ROUTABILITY ?= grt
+
 lce_bank_MACROS := fakeram7_64x256
 lce_xbar_MACROS :=
 lce_bank_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -159,7 +174,7 @@ partition_stage = mkdir -p build/$(1) && \
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) MACROS="$($(1)_MACROS)" THREADS=$(or $(4),$(THREADS)) \
 	PLACE_DENSITY=$($(1)_DENSITY) ROUTE_ITERATIONS=$($(1)_ROUTE_ITERATIONS) ECO_ROUTE_ITERATIONS=$($(1)_ECO_ROUTE_ITERATIONS) GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) GRT_SETUP_MARGIN=$(or $($(1)_GRT_SETUP_MARGIN),$(SETUP_MARGIN)) HOLD_MARGIN=$(HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CLOCK_BALANCE=$($(1)_CLOCK_BALANCE) ECO_KEEP_WIRES=$($(1)_ECO_KEEP_WIRES) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SLVT_SHARE=$(ECO_VT_SLVT_SHARE) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) SCAN_ORDER=$($(1)_SCAN_ORDER) EDGE_STRAPS=$($(1)_EDGE_STRAPS) GRT_INCREMENTAL=$($(1)_GRT_INCREMENTAL) ACCESS_PAD=$($(1)_ACCESS_PAD) GRT_REGIONS="$($(1)_GRT_REGIONS)" \
-	GATE_SPLIT_SINKS=$(or $($(1)_GATE_SPLIT_SINKS),0) \
+	GATE_SPLIT_SINKS=$(or $($(1)_GATE_SPLIT_SINKS),0) PLACE_ROUTABILITY=$(or $($(1)_PLACE_ROUTABILITY),incremental) \
 	openroad -no_init -exit -threads $(or $(4),$(THREADS)) -log build/$(1)/$(3).log $(2)
 
 define partition_rules
@@ -186,7 +201,7 @@ build/$(1)/3_scan.odb: build/$(1)/2_floorplan.odb flow/scripts/scan.tcl $(PARTIT
 
 $(1)-place: build/$(1)/4_place.odb
 build/$(1)/4_place.odb: build/$(1)/3_scan.odb flow/scripts/place.tcl flow/scripts/entry_array.tcl flow/scripts/access_pad.tcl \
-		flow/scripts/gate_split.tcl $(PARTITION_SCRIPTS)
+		flow/scripts/gate_split.tcl flow/scripts/grt_regions.tcl $(PARTITION_SCRIPTS)
 	$$(call partition_stage,$(1),flow/scripts/place.tcl,4_place)
 
 $(1)-report: build/$(1)/4_place.png

@@ -4,6 +4,7 @@ source flow/scripts/pins.tcl
 source flow/scripts/entry_array.tcl
 source flow/scripts/access_pad.tcl
 source flow/scripts/gate_split.tcl
+source flow/scripts/grt_regions.tcl
 
 read_db $build/3_scan.odb
 load_constraints
@@ -218,9 +219,48 @@ estimate_parasitics -placement
 set_max_fanout 8 [current_design]
 repair_design
 
-# TIMING-DRIVEN PLACEMENT
-global_placement -incremental -timing_driven -routability_driven \
-  -density $density -pad_left 1 -pad_right 1
+# TIMING- AND ROUTABILITY-DRIVEN PLACEMENT
+# PLACE_ROUTABILITY, per level (partition.mk):
+#   incremental: -incremental on the placed block. repair_design places its buffers, so no
+#     cell is left unplaced and this OpenROAD's placer returns at once (GPL-0156, 'Identified
+#     all instances as placed. Skipping incremental mode'): no timing- or routability-driven
+#     iteration ran on either level in the runs whose logs were read (R16, X15 to X21, XG).
+#   rudy: the placer's Nesterov iterations from the placed cells (no initial placement),
+#     timing-driven, routability-driven on RUDY at the layer adjustment above.
+#   grt: the same on the global router's estimate at the route stage's capacities: a tenth
+#     of each layer kept (grt.tcl) and GRT_REGIONS' shares, so that cells in a kept region
+#     see its tracks as the route stage does and are inflated where the estimate overflows.
+#     The placement enters at an overflow of 0.21, under the placer's routability check at
+#     0.30, so the estimate is taken on the entering placement and the inflation it sets
+#     (+0.57% of cell area on the crossbar, XP5) holds through the iterations.
+set routability [env_or PLACE_ROUTABILITY incremental]
+if {$routability eq "incremental"} {
+  global_placement -incremental -timing_driven -routability_driven \
+    -density $density -pad_left 1 -pad_right 1
+} elseif {$routability in {rudy grt}} {
+  set estimate {}
+  if {$routability eq "grt"} {
+    set_global_routing_layer_adjustment M2-M5 0.10
+    adjust_global_route_regions
+    set estimate -routability_use_grt
+  }
+  # The timing-driven passes only weight nets (-keep_resize_below_overflow 0): a kept pass
+  # runs repair_design inside the placer, which removed 7,374 buffers of the fanout trees
+  # and ports and inserted 8,911 (XP1); the repair below buffers the placed nets. Each
+  # pass's repair_design legalises its buffers through the detailed placer, whose grid
+  # exists only after a first detailed placement: without one the second pass stopped on a
+  # floating-point exception in the legaliser (pointOffMacro; XP1, XP2). Legalised here,
+  # the cells move by 0.5 um on average, 4.5 um at most (XP5), before the placer takes them.
+  detailed_placement
+  global_placement -skip_initial_place -timing_driven -routability_driven {*}$estimate \
+    -keep_resize_below_overflow 0 -density $density -pad_left 1 -pad_right 1
+  # The estimate's route leaves guides on some nets (47 in XP5); the route stage makes its own.
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+} else {
+  utl::error FLW 533 "PLACE_ROUTABILITY '$routability' is not incremental, rudy or grt"
+}
 estimate_parasitics -placement
 
 # The entries' flops and gates are let go for repair and legalisation.
