@@ -131,8 +131,13 @@ lce_xbar_ACCESS_PAD ?= 2
 # routes converged slowest in x 40 to 50, y 30 to 50 um of the crossbar: 61 of X18's 75
 # markers after 20 iterations, its routed M2, M3 and M4 at 39, 71 and 80% of their tracks
 # against the block's 28, 60 and 60%, with no overflow at the global route's tenth (XH). Kept
-# at 0.35 of M2-M4 there, the global route sees those layers full at about the block's
-# routed use and carries through wires round the spot.
+# at 0.35 of M2-M3 there, the global route sees those layers full at about the block's
+# routed use and carries through wires round the spot: on X20's tree the window's M2 and M3
+# guides fell from 1.42 and 1.19 to 1.14 and 0.90 times the block's mean, M4's rose from
+# 1.16 to 1.44 (X21). M4 is kept out: clock nets route on M4-M5 only, and with M2-M4 kept
+# the second global route detoured a leaf of the main tree through the spot, 28.6 fF
+# against 17.8 fF, so that port 6's word gate came 81 ps late and hold stood at -35.5 ps
+# after the repair (X21b).
 lce_bank_GRT_REGIONS ?=
 lce_xbar_GRT_REGIONS ?= 40 30 50 50 M2-M3 0.35
 

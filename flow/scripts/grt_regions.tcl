@@ -18,7 +18,7 @@ proc adjust_global_route_regions {} {
       continue
     }
     if {[llength $entry] != 6} {
-      utl::error FLW 531 "GRT_REGIONS entry '$entry' is not 'x0 y0 x1 y1 layers adjustment'"
+      utl::error FLW 541 "GRT_REGIONS entry '$entry' is not 'x0 y0 x1 y1 layers adjustment'"
     }
     lassign $entry x0 y0 x1 y1 layers adjustment
     lassign [split $layers -] first last
@@ -31,6 +31,6 @@ proc adjust_global_route_regions {} {
       set layer [[$tech findRoutingLayer $level] getName]
       set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
     }
-    utl::info FLW 532 "global route keeps $adjustment of $layers in ($x0, $y0) - ($x1, $y1) um"
+    utl::info FLW 542 "global route keeps $adjustment of $layers in ($x0, $y0) - ($x1, $y1) um"
   }
 }

@@ -259,7 +259,7 @@ if {$routability eq "incremental"} {
     $net clearGuides
   }
 } else {
-  utl::error FLW 533 "PLACE_ROUTABILITY '$routability' is not incremental, rudy or grt"
+  utl::error FLW 543 "PLACE_ROUTABILITY '$routability' is not incremental, rudy or grt"
 }
 estimate_parasitics -placement
 
