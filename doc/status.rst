@@ -260,6 +260,23 @@ Open
   ``clk`` (the answer register 140 ps early at T29's global route), and
   the route of every net in the ECO. Runs, records X19r/XH/X20, T27/T28
   and T29.
+- **Crossbar: route regions, placement pass and clock gate split.** The
+  spot where X18 left 61 of 75 markers had no overflow at global route,
+  yet its routed M2-M4 use stood 11 to 20 points over the block's; the
+  global route now keeps 0.35 of M2-M3 there (``lce_xbar_GRT_REGIONS``),
+  and X21 (X20's tree) routes to 38 markers in 20 iterations, one of them
+  in the spot, setup -22.4 ps at SS and hold -3.0 ps at FF; with M4 kept
+  too, a clock leaf detoured and hold fell to -35.5 ps (X21b). Two faults
+  of the flow came out of the spot's study: the placement's timing- and
+  routability-driven pass never ran on either level, since the placer
+  skips ``-incremental`` when every cell is placed (GPL-0156), and the 16
+  word gates' trees were all rooted in one 10 um square at the crossbar's
+  centre, where 13 of X21's 38 markers lie. The crossbar now runs the pass
+  on the global router's estimate (XP: 62.0 to 51.6% of M2-M5 at global
+  route, setup +65.2 ps after its repair) and splits each word gate into 8
+  gates on compact groups of flops (XG). X22 routes them together. The
+  bank, signed off without the pass, keeps its flow. Runs, record X21 to
+  X22.
 - **Top timing and clock tree.** On the RTL of ``a73bfea`` T21 missed by
   216.1 ps at sign-off; T23 misses by 85.3 ps (55 endpoints) and holds
   -37.0 ps at FF, with no repair after the detailed route. What changed:
