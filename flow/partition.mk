@@ -74,9 +74,13 @@ lce_xbar_EDGE_STRAPS ?= 1
 # The crossbar's route of every net in the ECO converged more slowly than the route it
 # replaced (X16: 1,374 markers after 12 iterations, 3 h 29 min), so the crossbar keeps its
 # wires: the ECO's route carries on from the route stage's own wires and markers, and
-# routes the repair's nets among them (X19).
+# routes the repair's nets among them (X19). Kept wires still converged slowly there:
+# X19's route stood at 168 markers after 22 iterations on X18's layout, and X22e's, with
+# 27 nets' wires removed on X22's clean route, at 3,377 after its first iteration; X22's
+# own route of every net, on the placement pass, the split gates and the route region,
+# reached 0 in 12. So the crossbar, too, routes every net again in its ECO (X22f).
 lce_bank_ECO_KEEP_WIRES ?= 0
-lce_xbar_ECO_KEEP_WIRES ?= 1
+lce_xbar_ECO_KEEP_WIRES ?= 0
 # Setup margin of the ECO's repair, per level: on the bank, routing every net again moved
 # setup at SS by 40.3 ps, from the repair's +10.4 ps to -29.9 ps (run R16); the crossbar
 # keeps the other nets' wires, so that only the repair's own nets move, and keeps 20 ps.
