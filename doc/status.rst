@@ -3,18 +3,187 @@ Closure status by area
 
 The README's long account of the first full pass and of closure, by area,
 moved here unchanged in substance when the README was cut to its summary;
-runs/runs.rst keeps each run's record. Figures name their run; the README's
-table gives the latest result of each target.
+the account of each level's verdict and open items that the README carried
+until its next cut is in Closure account from the README, below. Runs keeps
+each run's record. Figures name their run; the README's table gives the
+latest result of each target.
 
-Figures below were written for the README from the first full pass
-(``dee85d2``) to ``5d03e25`` and name their runs; runs/runs.rst keeps the records
-and the make command of each run. Slack is at SS (setup) and FF (hold), in
+Figures in the sections after Closure account from the README were written
+for the README from the first full pass (``dee85d2``) to ``5d03e25`` and
+name their runs; Runs keeps the records and the make command of each run. Slack is at SS (setup) and FF (hold), in
 ps; figures before extraction rest on the typical-only SRAM views and are
 estimates. Settings given on the command line in this pass: the bank's
 detailed route ``ROUTE_ITERATIONS=20 ROUTE_THREADS=8``; the top's routes
 ``ROUTE_ITERATIONS=10 ROUTE_THREADS=8`` (T23: ``ROUTE_THREADS=12``). The
 top's runs T20, T21 and T23 read the partitions' views of their routed databases (``build/views``, one
 corner a session); T18 and T19 read those of their clock-tree databases.
+
+Closure account from the README
+-------------------------------
+
+The README's long account of each level's verdict and open items, and the
+earlier figures of its Targets and results table, as the README carried
+them at ``e399ccc``; the README keeps each level's verdict, the latest figure
+of each target and one short item per open area. The crossbar's and the
+top's open items are rows of ``signoff/pending``, which give each figure and
+its cause.
+
+Bank
+~~~~
+
+**Verdict.** SIGNOFF PASS, 28 checks passed (S8, layout of R16f, flow of
+``bdfb9a6``). Open: nothing. Die 202.716 x 151.740 um, 30,760 um2 (goal
+30,800), routed without a marker, setup +11.5 ps at SS and hold +5.0 ps at
+FF on the route's extraction, after the post-route ECO and its flavour
+stage. The top is routed on this layout (T29).
+
+**Open item: signed off (S8).** The read as a tree of 2:1 selects (R13, proven equal
+to the frozen RTL by ``make equiv-read``), the SRAMs 0.096 um apart at 54.3%
+(R16) and the post-route ECO with 40 ps of setup margin and a flavour stage
+(R16f) close every check at 30,760 um2. Two weaknesses stay listed: the
+bank's two survivors of the top's bench (a group decoder's output and bit
+14 of a read-tree node) are caught only by the bank's own bench, whose runs
+do not bind at a release (a top-bench run that catches both took the
+bench's runs to 39.5 s of the 40 s allowed, and is left out); and the ECO's
+whole second route moves setup by about 40 ps, which the margin and the
+flavour stage absorb rather than avoid. Its placement's timing- and
+routability-driven pass is skipped by the placer, as it was on the crossbar
+(GPL-0156, XP); the signed-off layout was made so, and the bank keeps that
+flow.
+
+**Earlier figures.** Utilisation: 53% on the frozen RTL's netlist (R10f;
+7,991 markers in detailed route, R11b), 53% with the select-tree read
+(R13c; 5 markers, R14a), 54.3% with the SRAMs parted, signed off (R16f,
+S8); runs R10, R13, R14a, R16. Cells: 47,468 at ``a73bfea``, 54,291 with
+the select-tree read.
+
+Crossbar
+~~~~~~~~
+
+**Verdict.** SIGNOFF FAIL, 19 checks passed, on X22's route before its ECO
+(S9, flow of ``b8adb94``); failed only on six pending rows that no longer
+had a miss (since removed) and on the record of R5's figures; the last full
+verdict on a layout was SIGNOFF OPEN (S5, R5). Open: electrical (26 pins
+over the slew limit at SS, 384.1 ps the worst) and goals (12,643 um2
+against 7,700 um2). X22 at 30% routes clean in 12 of 20 iterations, and
+sign-off passes routing, drc, lvs, slack (setup +27.9 ps at SS, hold +3.0
+ps at FF), clocks (port skew 15.4 ps, clock slew 37.0 ps) and ir (0.386%).
+It stands on three fixes: the global route keeps 0.35 of M2-M3 in the spot
+where X18 left 61 of its 75 markers (X21: 38 markers after 20 iterations);
+the placement's timing- and routability-driven pass, which the placer had
+skipped (GPL-0156), now runs (global route 62.0 to 51.6% of M2-M5, XP); and
+the 16 word gates, whose trees were all rooted in one 10 um square, are
+split into 8 each (XG). Its ECO (X22e), the flavour stage and a recorded
+sign-off run follow. Three attempts at 50% overflowed (R9a to R9c).
+
+**Open item: routed clean at 30% (X22), not yet signed off.** The detailed route
+takes 85 to 93 ps of setup from the global route's estimate (R15b, X18), so
+the repair at global route keeps 90 ps of margin. X18's route ended 20
+iterations with 75 markers, 61 in one spot (x 40 to 50 um, y 30 to 50 um)
+where routed M2-M4 stood at 39, 71 and 80% of their tracks against the
+block's 28, 60 and 60%, with no overflow at global route; its kept-wire ECO
+stalled there (X19r). Pin access padding on the spot's AO221-type cells did
+not change the route's pace (X20). Three fixes follow, each at its cause:
+
+- the global route keeps 0.35 of M2-M3 in the spot
+  (``lce_xbar_GRT_REGIONS``), so its guides carry through wires round it:
+  38 markers after 20 iterations, one in the spot (X21); with M4 kept as
+  well a clock leaf detoured and hold fell to -35.5 ps (X21b);
+- the placement's timing- and routability-driven pass had never run on
+  either level (the placer skips ``-incremental`` when every cell is
+  placed, GPL-0156); the crossbar now runs it on the global router's
+  estimate (``lce_xbar_PLACE_ROUTABILITY`` grt): the spot's pins fall from
+  16.2 to 12.8 a um2, global route from 62.0 to 51.6% of M2-M5 (XP); the
+  bank keeps its signed-off flow;
+- each of the 16 word clock gates, whose trees were all rooted in one 10 um
+  square at the block's centre (13 of X21's 38 markers), is split at
+  placement into 8 gates on compact groups of 33 to 35 flops
+  (``lce_xbar_GATE_SPLIT_SINKS``, XG).
+
+X22 routes the three together and is clean after 12 of 20 iterations (1 h
+37 min; 28,806 markers after the first, X21 43,239): setup +27.9 ps at SS,
+hold +2.9 ps at SS and +2.8 ps at FF, 26 pins over the slew limit on the
+route's wires, routed wire 18% shorter than X21's. Then the ECO with kept
+wires (X22e), the flavour stage and sign-off. X21's own ECO (X21e) was
+stopped for it after 5 route iterations. Sign-off on X22's route (S9)
+passes everything but electrical (the 26 slew pins, open) and goals
+(open), and its record (runs/signoff.csv still holds R5's figures, renewed
+by a recorded run on the final layout). Weaknesses listed: the route region
+is a fixed window taken from X18's markers, which holds only while
+placement keeps the spot there; the split gates' enables run through a
+buffer tree, and sign-off's comparison of the routed netlist with the RTL
+holds scan_en and test_mode at 0, so the clones are not compared in scan
+mode. The strap pair at the east edge gives 0.43% of static drop against
+0.5% on R15b's wires (X16i); the port skew and clock slew are not yet
+measured on a layout of these. The 50% goal missed at global route three
+times (R9a to R9c; the selects' fanout and the hold buffers fill the
+tracks).
+
+**Earlier figures.** Core clock: setup / hold -121.6 / -7.4 ps on the first
+pass's layout (S5). Utilisation: 30% (R15a, X17; 36% routed to 18,591
+markers after four iterations, R13a), 50% overflowed three times (R9a to
+R9c). Die area: 17,159 um2 on the first pass's layout (R5). Static IR:
+0.77% on the first pass's layout (S5).
+
+Top
+~~~
+
+**Verdict.** SIGNOFF FAIL, 23 checks passed; record failed only on its own
+pending row, since removed (T23, ``cc36861``). Open: slack, clocks,
+electrical, ir, drc, levels and goals on T23's layout. Rebuilt on the
+bank's signed-off layout and the crossbar's X18 route views with the ring
+clock's own trunk (T27) and the crossings repeated again before global
+route (T28): 989.4 x 214.4 um, 212,105 um2 (goal 215,000 um2), routed
+clean in 7 iterations (T29); setup +22.3 ps at SS and hold -26.3 ps at FF
+(bank readback into the top's readback registers), +21.1 ps at SS, 104
+slew misses on the route's wires (T26: -54.7 ps and -87.0 ps). Its ECO
+(T29e) routes every net clean again in 7 iterations: setup +21.1 ps at SS,
+hold +22.3 ps at SS and -3.7 ps at FF (one endpoint), 12 slew misses;
+sign-off not run. The top is rebuilt again on the crossbar's final views.
+
+**Open item.** Rebuilt on the bank's signed-off layout
+and the crossbar's X18 route views (T29; views of a layout with 75 markers,
+not the crossbar's final): 989.4 x 214.4 um, 212,105 um2, within the
+215,000 um2 goal, 4.62 : 1 against about 3.5 : 1 with the wide banks. Two
+causes of T26's misses are fixed in their stages: the ring clock's own
+trunk, with equal wire to the ring node and the ring outputs (T27; T26's
+H-tree left the ring outputs 182 ps before the budget's reference register
+on routed wires), and the crossbar's single-bank outputs repeated again
+before global route, BUFx12f at most 150 um apart along channel and band
+(T28; T26's chains ran 1.2 to 1.3 times their distance, with back-to-back
+repeaters). Routed clean in 7 iterations: setup +22.3 ps at SS, hold +21.1
+ps at SS and -26.3 ps at FF (bank readback into the top's readback
+registers), 104 slew misses. Its ECO (T29e) routes every net clean again in
+7 iterations: setup +21.1 ps at SS (the repair's estimate +22.3 ps; T26e
+lost 51.6 ps), hold +22.3 ps at SS and -3.7 ps at FF on one endpoint, 12
+slew misses. The tree stage's clock wire model (M5) is slower than the
+routed M6 and M7 clock wires, which leaves registers on long clock wires
+early (T27; T29's answer register at global route); the crossbar's final
+views, the top's ECO on them and its sign-off follow the crossbar's
+sign-off.
+
+**Earlier figures.** Core clock: setup / hold -85.3 / -37.0 ps (T23); on
+the new partitions +22.3 ps at SS / -26.3 ps at FF routed (T29; T26 -54.7 /
+-87.0 ps). Die area: 260,318 um2 (T23). Strip outline: 939.7 x 277.0 um,
+3.39 : 1 (T23).
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing closes only on the final layouts of all three levels (no row
+of its own in ``signoff/pending``). Its latest figures, ``make flat-sta``
+on T23's layout with the top run's reference registers (T23f): func setup
+-129.8 ps at SS (inside the banks), hold -32.0 ps at SS and -37.0 ps at FF,
+as the top's own run; shift setup +85.3 ps. The first full pass's figures
+are in Targets and results, first full pass.
+
+Hand-off
+~~~~~~~~
+
+``make views`` writes the hand-off set; it has not run on a final layout
+(no row of its own in ``signoff/pending``). The bank's pin order comes from
+its signed-off database (R16f); the crossbar's and the top's follow their
+final layouts.
 
 Targets and results, first full pass
 ------------------------------------
