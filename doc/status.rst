@@ -60,7 +60,18 @@ the select-tree read.
 Crossbar
 ~~~~~~~~
 
-**Verdict.** SIGNOFF FAIL, 19 checks passed, on X22's route before its ECO
+**Verdict, latest.** SIGNOFF OPEN, 26 checks passed (S10, recorded, on
+X22f's final layout, flow of ``e399ccc``); goals (12,643 um2 against 7,700
+um2) is the only open item. X22's kept-wire ECO (X22e) stood at 3,377
+markers after its first route iteration, so the crossbar's ECO now routes
+every net again: X22f routes X22e's repair (44 cells) clean after 10
+iterations (1 h 25 min), setup +20.9 ps at SS (the repair's estimate +27.9
+ps), hold +4.8 ps at SS and +5.6 ps at FF, no pin over the slew limit
+(286.6 ps the worst at SS; S9 26 pins over), port skew 16.5 ps, clock slew
+36.1 ps, static drop 0.384%, power 25.07 mW. The paragraphs below are the
+account up to S9.
+
+**Verdict at S9.** SIGNOFF FAIL, 19 checks passed, on X22's route before its ECO
 (S9, flow of ``b8adb94``); failed only on six pending rows that no longer
 had a miss (since removed) and on the record of R5's figures; the last full
 verdict on a layout was SIGNOFF OPEN (S5, R5). Open: electrical (26 pins

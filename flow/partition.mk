@@ -82,8 +82,9 @@ lce_xbar_EDGE_STRAPS ?= 1
 lce_bank_ECO_KEEP_WIRES ?= 0
 lce_xbar_ECO_KEEP_WIRES ?= 0
 # Setup margin of the ECO's repair, per level: on the bank, routing every net again moved
-# setup at SS by 40.3 ps, from the repair's +10.4 ps to -29.9 ps (run R16); the crossbar
-# keeps the other nets' wires, so that only the repair's own nets move, and keeps 20 ps.
+# setup at SS by 40.3 ps, from the repair's +10.4 ps to -29.9 ps (run R16); on the
+# crossbar it moved setup by 7.0 ps, from the repair's +27.9 ps to +20.9 ps (X22f), and the
+# crossbar keeps 20 ps.
 lce_bank_ECO_SETUP_MARGIN ?= 40
 lce_xbar_ECO_SETUP_MARGIN ?= 20
 # The ECO's third stage (flow/scripts/eco_vt.tcl) swaps cells on paths under this setup

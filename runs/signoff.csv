@@ -31,17 +31,17 @@ lce_top,synth_cells,9033
 lce_top,timed_endpoints,23585
 lce_top,wire_length_um,1.71499e+06
 lce_xbar,bench_cut_bits_per_cycle,2048
-lce_xbar,bench_cycles,3412
+lce_xbar,bench_cycles,3394
 lce_xbar,bench_decision_latency_cycles,11
-lce_xbar,cell_area_um2,5158.7
-lce_xbar,core_area_um2,16590.9
-lce_xbar,die_area_um2,17159.1
+lce_xbar,cell_area_um2,4956.37
+lce_xbar,core_area_um2,12150.1
+lce_xbar,die_area_um2,12642.8
 lce_xbar,excepted_endpoints,0
 lce_xbar,exceptions,2
-lce_xbar,hold_slack_ns,-0.007436
+lce_xbar,hold_slack_ns,0.004768
 lce_xbar,period_ns,1.111
-lce_xbar,power_mw,29.0851
-lce_xbar,setup_slack_ns,-0.121565
+lce_xbar,power_mw,25.0699
+lce_xbar,setup_slack_ns,0.020853
 lce_xbar,synth_cells,27188
-lce_xbar,timed_endpoints,22776
-lce_xbar,wire_length_um,773129
+lce_xbar,timed_endpoints,23000
+lce_xbar,wire_length_um,487575
