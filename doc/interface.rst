@@ -26,7 +26,8 @@ reference model. Sizes come from the package ``lce_pkg`` and are quoted for
      - Period
      - Reaches
    * - ``clk``
-     - 1.111 ns (900 MHz), 10 ns in scan shift
+     - 1.111 ns (900 MHz) in func, or any longer period up to 10 ns; 10 ns
+       in scan shift
      - every partition, the ports, the controller, all SRAMs
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
@@ -45,15 +46,20 @@ leave reset in the same cycle, two ``clk`` cycles after the controller.
   synchroniser of the slower domain, the reset pipeline and the partitions'
   own reset register, and one cycle of margin.
 * R2. Reset empties every pipeline, invalidates every accumulator entry,
-  returns every copy index to 0, clears the oscillation log, the status flags,
-  the pending limit write and the ring's answer register, and puts the ring
-  parser in its idle state. SRAM contents are kept and are stale; a shadow
-  line written in the last few cycles before the reset is undefined.
-* R3. Both domains share one reset pin, so neither can be reset alone. While
-  the core domain is in reset the ring node still parses frames but a
-  command's request waits in the synchroniser and is served after the reset
-  ends. While the ring domain is in reset ``ring_out`` is 0x00 and ``ring_in``
-  is ignored.
+  returns every copy index to 0, clears the oscillation log and its next
+  index, the status flags, the pending limit write and the ring's answer
+  register, and puts the ring parser in its idle state. SRAM contents are
+  kept and are stale; a word captured on edge 0 of R6 or earlier has written
+  its line.
+* R3. Both domains share one reset pin, so neither can be reset alone. A
+  command still in flight when the ring domain enters reset is dropped, and
+  its answer is lost. While the core domain is in reset and the ring domain
+  is not, the ring node still parses frames, and a command's request waits
+  in the synchroniser and is served after the core's reset ends. While the
+  ring domain is in reset ``ring_out`` is 0x00 and ``ring_in`` is ignored.
+  Counting from the first ``ring_clk`` edge at which the ring synchroniser's
+  first stage samples ``rst_n`` high as edge 0, ``ring_out`` is 0x00 until
+  edge 2, and the node takes ``ring_in`` from edge 2 on.
 
 Modes (SDC variable ``SIGNOFF_MODE``):
 
@@ -594,10 +600,13 @@ hop[3:0]}`` and has a length set by its op.
   request and acknowledge through two-flop synchronisers. A command is
   accepted or ignored at its header symbol; it is ignored while the previous
   command's request or acknowledge is high in the ring domain, and the spare
-  op follows the same rule. Accepting a command clears the answer to code
-  0x00 and value 0, so fetches show 0x00 until its own answer is ready. The
+  op follows the same rule, raises no request and is answered at once
+  (rejected, value 0). Accepting a command clears the answer to code 0x00
+  and value 0, so fetches show 0x00 until its own answer is ready. The
   answer is kept until the next command is accepted. An answer that arrives
-  while an addressed fetch passes is taken after that fetch.
+  while an addressed fetch passes is taken after that fetch. A command whose
+  header follows the last symbol of the fetch frame that showed the
+  previous command's answer is accepted.
 * R30. A fetch frame addressed to the engine has its six payload symbols
   replaced by the answer: the code, then the 40-bit answer value, low byte
   first. The code is 0x00 when no answer is ready, 0x01 done, 0x02 busy (retry),
@@ -716,3 +725,7 @@ Status value:
    * - ring node
      - a command while one is in flight
      - the new command is ignored, R29
+   * - status
+     - a status read and a collision, spacing or overflow event in one cycle
+     - the read shows the status before the event; the next read reports it,
+       R9
