@@ -15,7 +15,7 @@ LEVELS := lce_bank lce_xbar lce_top
 	check-floorplan check-floorplan-all selftest selftest-top outline selftest-outline chain-flush chain-flush-lce_bank chain-flush-lce_xbar \
 	chain-flush-lce_top selftest-chain-flush selftest-chain-flush-top reset-x selftest-reset-x equiv-read selftest-equiv-read \
 	ci place signoff pin-orders \
-	signoff-lce_bank signoff-lce_xbar signoff-lce_top clean
+	signoff-lce_bank signoff-lce_xbar signoff-lce_top signoff-chains clean
 
 help:
 	@echo "make ci          what CI runs: lock, bench, mutants, four-state reset, read equivalence, bank placement, early sign-off, floorplan checks"
@@ -147,21 +147,44 @@ SIGNOFF_JOBS ?= $(THREADS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run (CI cannot record).
 SIGNOFF_FLAGS ?=
 
-signoff: reset-x equiv-read signoff-lce_bank signoff-lce_xbar signoff-lce_top flat-sta views pin-orders
+signoff: reset-x equiv-read signoff-lce_bank signoff-lce_xbar signoff-lce_top signoff-chains flat-sta views pin-orders
 
 # The pin order of every edge of every level, from the final databases (committed).
 pin-orders: doc/pin_order_lce_bank.txt doc/pin_order_lce_xbar.txt doc/pin_order_lce_top.txt
 
 # Each level is judged after its post-route ECO, whose second stage writes 6_final.odb,
-# .def, .v and .gds again.
-signoff-lce_bank: build/lce_bank/6_eco_vt.odb build/lce_bank/1_synth.v
-	signoff run signoff/lce_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lce_bank
+# .def, .v and .gds again. A run that ends PASS or OPEN leaves its stamp beside its folder;
+# the top's run reads the partitions' (its levels check), flat timing and the hand-off
+# views read all three, so they wait for the stamps. A run that fails leaves none, and the
+# next make runs it again. Sign-off reads the RTL, the benches and its own files too.
+SIGNOFF_INPUTS = $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv designs/*.json) signoff/pending
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) && \
+	touch build/signoff/$(1).stamp
 
-signoff-lce_xbar: build/lce_xbar/6_eco_vt.odb build/lce_xbar/1_synth.v
-	signoff run signoff/lce_xbar.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lce_xbar
+signoff-lce_bank signoff-lce_xbar signoff-lce_top: signoff-%: build/signoff/%.stamp
 
-signoff-lce_top: build/lce_top/6_eco.odb build/lce_top/1_synth.v
-	signoff run signoff/lce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lce_top
+build/signoff/lce_bank.stamp: build/lce_bank/6_eco_vt.odb build/lce_bank/1_synth.v signoff/lce_bank.toml \
+		signoff/lce_bank.limits.toml $(SIGNOFF_INPUTS)
+	rm -f $@
+	$(call signoff_run,lce_bank)
+
+build/signoff/lce_xbar.stamp: build/lce_xbar/6_eco_vt.odb build/lce_xbar/1_synth.v signoff/lce_xbar.toml \
+		signoff/lce_xbar.limits.toml $(SIGNOFF_INPUTS)
+	rm -f $@
+	$(call signoff_run,lce_xbar)
+
+build/signoff/lce_top.stamp: build/lce_top/6_eco.odb build/lce_top/1_synth.v signoff/lce_top.toml \
+		signoff/lce_top.limits.toml $(SIGNOFF_INPUTS) build/signoff/lce_bank.stamp build/signoff/lce_xbar.stamp
+	rm -f $@
+	$(call signoff_run,lce_top)
+
+# Scan shift through every chain on the final layouts: each partition's chains, the top's
+# 48 through the partitions' netlists, and the self-tests of both scripts (Makefile targets
+# chain-flush, chain-flush-lce_top and their self-tests, about an hour in all). The netlists
+# are the ECO stages' 6_final.v.
+signoff-chains: build/lce_bank/6_eco_vt.odb build/lce_xbar/6_eco_vt.odb build/lce_top/6_eco.odb
+	$(MAKE) --no-print-directory chain-flush-lce_bank chain-flush-lce_xbar selftest-chain-flush \
+		chain-flush-lce_top selftest-chain-flush-top
 
 clean:
 	rm -rf build/*

@@ -13,7 +13,15 @@ export TOP_OUT BANK_OUT XBAR_OUT FLAT_DIR
 
 .PHONY: flat-sta selftest-flat
 
-flat-sta:
+# Flat timing reads the netlists and SPEFs that the sign-off runs leave, so it waits for
+# the runs that make itself builds (their stamps, Makefile); a folder given in TOP_OUT,
+# BANK_OUT or XBAR_OUT is read as it stands. Each run fails when setup or hold WNS is
+# below 0, as well as on a missing or bad input.
+FLAT_RUNS = $(foreach pair,lce_top:$(TOP_OUT) lce_bank:$(BANK_OUT) lce_xbar:$(XBAR_OUT), \
+  $(if $(filter build/signoff/$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))), \
+    build/signoff/$(word 1,$(subst :, ,$(pair))).stamp))
+
+flat-sta: $(FLAT_RUNS)
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \

@@ -30,6 +30,12 @@ HANDOFF_NAMES = lce_top.gds lce_top.v \
 .PHONY: views
 views: $(HANDOFF)/MANIFEST.txt
 
+# The SPEF and SDC come from the sign-off runs, and with each run's stamp (Makefile).
+define handoff_run_files
+$(filter build/signoff/$(1)/%,$(foreach name,$(HANDOFF_NAMES),$(call handoff_source,$(name)))): build/signoff/$(1).stamp ;
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_run_files,$(level))))
+
 $(HANDOFF)/MANIFEST.txt: $(foreach name,$(HANDOFF_NAMES),$(call handoff_source,$(name)))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@echo "# Hand-off views of lce_top, written by make views (flow/views.mk); file, source, sha256" > $@.new

@@ -40,7 +40,6 @@ module lce_ring_node
   logic            accept_cmd;
   logic            accept_spare;
   logic            fetch_out;
-  logic            fetch_head;
   logic            capture;
 
   logic [7:0]      out_q;
@@ -107,7 +106,6 @@ module lce_ring_node
   assign fetch_bytes = {8'd0, 6'd0, answer_code_q, answer_value_q[7:0], answer_value_q[15:8],
                         answer_value_q[23:16], answer_value_q[31:24], answer_value_q[39:32], 8'd0};
   assign fetch_out   = payload & frame_hit_q & (frame_op_q == OpFetch);
-  assign fetch_head  = head_hit & (head_op == OpFetch);
 
   always_comb begin
     if (head) begin
@@ -147,8 +145,10 @@ module lce_ring_node
     arg_q <= {arg_q[7:0], ring_in_i};
   end
 
-  // The answer waits while a fetch is reading it, so that one fetch sees one answer.
-  assign capture = req_q & ack_sync & ~fetch_out & ~fetch_head;
+  // The answer waits while a fetch's payload is leaving, so that one fetch sees one answer. In
+  // the header cycle of an addressed fetch it is taken: the answer registers load on that edge
+  // and all six payload symbols read the new answer, so back-to-back fetches still take it.
+  assign capture = req_q & ack_sync & ~fetch_out;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin

@@ -315,3 +315,16 @@ puts $file $line
 close $file
 puts "flat_sta: $line"
 puts "flat_sta: report $report"
+
+# VERDICT
+# Flat timing is met only when neither worst slack is below 0; the report and the summary
+# line above are written first, so that a miss keeps its paths.
+set missed {}
+foreach check {setup hold} {
+  if {$worst($check) < 0} {
+    lappend missed [format "%s WNS %.1f ps below 0 (%d failing endpoints)" $check $worst($check) $failing($check)]
+  }
+}
+if {[llength $missed] > 0} {
+  error "flat_sta: mode $mode corner $corner: [join $missed {, }]"
+}

@@ -86,6 +86,14 @@ printf '%s\n' 'create_clock -name clk -period 1111 [get_ports clk]' 'set_propaga
   > "$dir/unconstrained.sdc"
 expect_failure unconstrained "check_setup found unconstrained" TOP_SDC="$dir/unconstrained.sdc"
 
+# FAILING PATHS
+# The same constraints with a clock uncertainty that no path of clk can meet, once for setup
+# and once for hold: the script must fail on the slack itself, after its report.
+{ cat "$sdc"; echo 'set_clock_uncertainty -setup 2000 [get_clocks clk]'; } > "$dir/failing_setup.sdc"
+expect_failure failing_setup "setup WNS -[0-9.]* ps below 0" TOP_SDC="$dir/failing_setup.sdc"
+{ cat "$sdc"; echo 'set_clock_uncertainty -hold 2000 [get_clocks clk]'; } > "$dir/failing_hold.sdc"
+expect_failure failing_hold "hold WNS -[0-9.]* ps below 0" TOP_SDC="$dir/failing_hold.sdc"
+
 # PORT BUDGET REFERENCES
 # The top run's reference pins, read from its effective SDC, replace the
 # session's own pick; each spoiled form must stop the run.

@@ -1899,6 +1899,88 @@ module lce_tb;
     ring_push('{header(OpFetch, 0), 8'h5a, 8'ha5, 8'hff, 8'h81, 8'h7e, 8'h01});
     ring_wait(2);
     check_limit(GroupRace, DefaultLimit, "R29");
+
+    test_fetch_train();
+  endtask
+
+  // A status read followed by back-to-back fetch frames, with no idle symbol between frames,
+  // then a read of an entry right behind the last fetch (R29, R30). The status answer arrives
+  // during one of the fetches and is taken after it: a later fetch of the train shows it, and
+  // every fetch after that one shows the same answer. The entry read is then accepted: its
+  // own answer follows, not the status kept from before.
+  localparam int TrainFetches = 8;
+  localparam int TrainGroup   = 8'hd0;
+
+  task automatic test_fetch_train();
+    logic [7:0]  train [$];
+    logic [7:0]  codes [$];
+    logic [39:0] values [$];
+    logic [7:0]  code;
+    logic [39:0] value;
+    int          seen;
+    int          limit;
+    int          first_done = -1;
+
+    window_set.delete();
+    window_args = '{0, 0, 0, 0, 0};
+    window_kind = WinStatus;
+    sample_window();
+    train.push_back(header(OpRdStat, 0));
+    for (int f = 0; f < TrainFetches; f++) begin
+      train.push_back(header(OpFetch, 0));
+      repeat (6) train.push_back(8'h00);
+    end
+    train.push_back(header(OpRdEntry, 0));
+    train.push_back(TrainGroup[7:0]);
+    seen  = fetch_seq;
+    limit = ring_cycle + 8 * TrainFetches + 16;
+    fork
+      ring_push(train);
+      while (codes.size() < TrainFetches && ring_cycle < limit) begin
+        @(ring_done);
+        if (fetch_seq != seen) begin
+          seen = fetch_seq;
+          codes.push_back(fetch_symbols[0]);
+          values.push_back({fetch_symbols[5], fetch_symbols[4], fetch_symbols[3], fetch_symbols[2], fetch_symbols[1]});
+        end
+      end
+    join
+    sample_window();
+    window_kind = WinNone;
+    if (codes.size() != TrainFetches)
+      fail("R30", $sformatf("%0d of %0d back-to-back fetch frames answered", codes.size(), TrainFetches));
+    foreach (codes[f]) begin
+      if (first_done < 0 && codes[f] != RspEmpty) first_done = f;
+    end
+    if (first_done < 0) begin
+      fail("R29", $sformatf("status answer shown by none of %0d back-to-back fetches", codes.size()));
+    end else begin
+      if (codes[first_done] != RspDone || !window_match(values[first_done]))
+        fail("R29", $sformatf("fetch %0d of the train: answer %h %h, expected the status", first_done + 1,
+                              codes[first_done], values[first_done]));
+      else model.status_read_done();
+      for (int f = first_done + 1; f < codes.size(); f++) begin
+        if (codes[f] != codes[first_done] || values[f] != values[first_done])
+          fail("R29", $sformatf("fetch %0d of the train: answer %h %h, fetch %0d showed %h %h", f + 1, codes[f],
+                                values[f], first_done + 1, codes[first_done], values[first_done]));
+      end
+      note($sformatf("fetch train: status answer first shown by fetch %0d of %0d", first_done + 1, TrainFetches));
+    end
+
+    // the entry read right behind the train was accepted
+    window_set.delete();
+    window_args = '{TrainGroup, 0, 0, 0, 0};
+    window_kind = WinEntry;
+    sample_window();
+    ring_wait(FetchDelay);
+    code = RspEmpty;
+    for (int n = 0; n < MaxFetches && code == RspEmpty; n++) ring_fetch(code, value);
+    sample_window();
+    window_kind = WinNone;
+    if (code != RspDone || !window_match(value))
+      fail("R29", $sformatf("entry read right after a fetch train: answer %h %h, expected the entry of group d0",
+                            code, value));
+    ring_wait(Settle);
   endtask
 
   // GROUPS
