@@ -74,11 +74,12 @@ $(VIEWS)/%_FF.lib: build/%/$(PARTITION_STAGE).odb flow/constraints/%.sdc flow/sc
 lce_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
 # The floorplan needs the partitions' abstracts; their timing views come in
-# again at the clock tree, which balances to them.
+# again at the clock tree, which balances to them. The session reads every
+# corner's view, so the floorplan waits for them to exist, not for their dates.
 VIEW_LEFS = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(VIEW_LEFS) $(TOP_SDC) $(SESSION) \
-    flow/scripts/floorplan_lce_top.tcl flow/lce_top/config.mk
+    flow/scripts/floorplan_lce_top.tcl flow/lce_top/config.mk | $(VIEW_FILES)
 	$(OPENROAD) flow/scripts/floorplan_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/2_1_floorplan.log
 
 $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/scripts/pins_lce_top.tcl flow/scripts/checks.tcl
