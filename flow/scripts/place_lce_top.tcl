@@ -31,6 +31,75 @@ proc region { name box insts } {
   puts "region $name: [llength $insts] cells in [lmap value $box { ord::dbu_to_microns $value }]"
 }
 
+# The gates between a port's pins and its registers (the valid and mark terms
+# with ready's copy) carry no name of the set: synthesis names only registers.
+# Left out of the region and free in the incremental placement, port 3's went
+# to the west end in T31 (x 33 um), 1.1 ns of repeated wire from pins and
+# registers 750 um east. So each port's set takes the gates that drive its
+# cells alone, directly or over each other, to a fixed point, and the set is
+# held through the incremental placement (hold_ports).
+proc port_logic { members } {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getId] 1
+  }
+  set added {}
+  set changed 1
+  while { $changed } {
+    set changed 0
+    foreach inst [concat $members $added] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" \
+          || [[$iterm getMTerm] getName] in {CLK SI SE} } {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" } {
+          continue
+        }
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if { [dict exists $inside [$cell getId]] || [$master isBlock] || [$master isSequential] \
+          || [string match ICG* [$master getName]] } {
+          continue
+        }
+        set own 1
+        foreach out [$cell getITerms] {
+          if { ![$out isOutputSignal] || [$out getNet] eq "NULL" } {
+            continue
+          }
+          if { [llength [[$out getNet] getBTerms]] } {
+            set own 0
+          }
+          foreach load [[$out getNet] getITerms] {
+            if { [$load isInputSignal] && ![dict exists $inside [[$load getInst] getId]] } {
+              set own 0
+            }
+          }
+        }
+        if { $own } {
+          dict set inside [$cell getId] 1
+          lappend added $cell
+          set changed 1
+        }
+      }
+    }
+  }
+  return $added
+}
+
+set port_cells {}
+proc hold_ports { status } {
+  set block [ord::get_db_block]
+  foreach name $::port_cells {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
 # PORT REGISTER REGIONS
 # The P stage of port k sits in its band under its pins, the k-th quarter of
 # the core width.
@@ -51,6 +120,8 @@ for { set port 0 } { $port < 8 } { incr port } {
       lappend members $inst
     }
   }
+  set members [concat $members [port_logic $members]]
+  lappend port_cells {*}[lmap inst $members { $inst getName }]
   region port$port $box $members
 }
 
@@ -522,9 +593,11 @@ repair_design
 release_partitions
 controller_region $controller_box $cone_names
 hold_pipes FIRM
+hold_ports FIRM
 global_placement -incremental -density $density -pad_left 1 -pad_right 1
 drop_regions
 hold_pipes PLACED
+hold_ports PLACED
 
 # The incremental placement moves the placed cells too and leaves some
 # repeater chains bunched at one end (T14: a BUFx16f at u_bank3's rb_data
