@@ -8,51 +8,33 @@ the ports and the rules are in Interface and function; the structure, the
 clocks and the floorplan in the Implementation plan; the port budgets in
 Partition budgets.
 
-**State.** This pass rebuilds the strip on new partitions; the strip is
-routed on them (T26), on interim timing views of the crossbar, and not yet
-signed off.
+**State.** The strip is not signed off. Its latest layouts:
 
 1. ``lce_bank``: SIGNOFF PASS, 28 checks passed (S8) on layout R16f: die
    202.716 x 151.740 um, 30,760 um2 against the goal of 30,800 um2; setup
    +11.5 ps at SS, hold +5.0 ps at FF.
-2. ``lce_xbar``: layout X18, X17's floorplan at 30% (the edge strap pair
-   placed at the floorplan, before the pins) with the repair at global
-   route keeping 90 ps of setup margin: die 90.396 x 139.860 um, 12,643 um2
-   against the goal of 7,700 um2. Routed to 75 markers in 20 iterations
-   (61 of them in one spot, x 40 to 50 um, y 30 to 50 um); setup -31.6 ps
-   at SS, hold +4.0 ps at FF, 42 slew misses on the route's wires. Its
-   post-route ECO keeps the route's wires (X19): the repair reaches +20.2
-   ps at SS and +5.5 ps at FF; the ECO route (16,630 markers after its
-   first iteration, 260 after 13 of 20) had not ended when this pass
-   closed. The crossbar's
-   last sign-off run is still on the first pass's R5 (SIGNOFF OPEN, S5).
-3. ``lce_top``: rebuilt as T26 on those partitions: the bank's R16f and
-   the crossbar's X18 abstract (the edge straps' pins of X17's floorplan)
-   with interim timing views of X18's global route. Die 989.388 x 214.380
-   um, 212,105 um2, 4.62 : 1, as T25 (section 1.2). Routed clean in 7
-   iterations (1 h 34 min); on the route's extraction setup -54.7 ps at SS
-   (the crossbar's slot data into ``u_bank3`` and ``u_bank0``), hold -87.0
-   ps at SS on ``ring_out`` (the ring output registers clocked 180 ps
-   before the budget's reference register) and -13.5 ps at FF. Its ECO
-   repair on the interim views (T26e) reaches setup -45.3 ps at SS on 2
-   endpoints (``u_bank3/slot_lose_vld[1]``) and hold +5.0 ps at FF on
-   estimates; its route of every net (clean in 7 iterations) then gave
-   setup -96.9 ps and hold -24.5 ps at SS, -1.2 ps at FF. Not
-   signed off; the views are made again from the crossbar's final
-   database, after its ECO. T24 and T25 went before on the crossbar's
-   R15b and X16 views (T25's route stopped after its first iteration).
-   The ring node's registers but its output register sit in the
-   controller's region at the west end (``40e834a``, T24).
-4. T23 remains the last whole layout of the strip, routed to GDS and signed
-   off whole at ``cc36861`` (RTL frozen at ``a73bfea``; bank layout R6,
-   crossbar layout R5): SIGNOFF FAIL, 23 checks passed (Runs, T23 item 4).
+2. ``lce_xbar``: SIGNOFF OPEN, 26 checks passed (S10) on layout X22f,
+   open only on its area goal: die 90.396 x 139.860 um, 12,643 um2 against
+   the goal of 7,700 um2; setup +20.9 ps at SS, hold +4.8 ps at SS and
+   +5.6 ps at FF, no slew miss.
+3. ``lce_top``: on the earlier ring node, routed clean on those
+   partitions' final views after its ECO (T30e): die 989.388 x 214.380 um,
+   212,105 um2, 4.62 : 1 (section 1.2); setup +17.6 ps at SS, hold +1.4 ps
+   at FF on the flow's own extraction, 14 slew misses; not signed off. The
+   ring node now takes an answer in the header cycle of an addressed fetch
+   (Interface and function, R29; ``8428737``), which changes the top's RTL
+   only: the top is being laid out again on it (T31p, placed). The ring
+   node's registers but its output register sit in the controller's region
+   at the west end (``40e834a``, T24).
+4. T23 remains the last whole layout of the strip to go through sign-off,
+   at ``cc36861`` (RTL frozen at ``a73bfea``; bank layout R6, crossbar
+   layout R5): SIGNOFF FAIL, 23 checks passed (Runs, T23 item 4).
 
 Section 1.2 gives the T25/T26 outline beside T23's. Every other figure
 below is T23's unless its row or sentence names another run, and none is
 final: the top's post-route ECO, the grid PG9, the resistance-aware global
 route (T23r1) and the ring clock leaf repeaters are in the flow, but no
-strip built with them has been through sign-off (T26 is routed, its ECO
-route not ended; section 7). Figures of the hand-off and the port timing
+strip built with them has been through sign-off (section 7). Figures of the hand-off and the port timing
 were read from T23's DEF and sign-off tables by ``scripts/def_edges.py``
 and ``scripts/port_timing.py``
 (runs/reports/lce_top_handoff_t23.txt). Slack is in ps; setup at SS, hold
@@ -900,11 +882,12 @@ item says what it means for the chip.
      - Crossbar and strip not signed off (pending rows ``lce_top:levels``
        and every other row below)
      - the bank SIGNOFF PASS, 28 checks passed (S8, R16f); the
-       crossbar's last run still on R5 (SIGNOFF OPEN, S5): X18 routed to
-       75 markers, its ECO route (X19) not ended; the strip routed clean
-       on the crossbar's interim views (T26) and again after its ECO
-       (T26e: setup -96.9 ps, hold -24.5 ps at SS); T23, the last strip through sign-off, SIGNOFF FAIL, 23
-       checks passed
+       crossbar SIGNOFF OPEN on its area goal alone (S10, X22f); the
+       strip on the earlier ring node routed clean after its ECO on the
+       partitions' final views (T30e: setup +17.6 ps at SS, hold +1.4 ps
+       at FF), not signed off, and laid out again on the new ring node
+       (T31p, placed); T23, the last strip through sign-off, SIGNOFF FAIL,
+       23 checks passed
      - Every hand-off file of the strip is first-pass; none is for
        release.
    * - 2
@@ -914,18 +897,14 @@ item says what it means for the chip.
        status counter); hold -37.0 ps at FF on 747 endpoints, 717 of
        them from ports; the ECO repair on T23's SPEF reaches +5.2 and
        +5.0 ps on placement estimates (T23e), its detailed route has not
-       run. T26 (routed, interim crossbar views): setup -54.7 ps at SS
-       (the crossbar's slot data into ``u_bank3`` and ``u_bank0``), hold
-       -87.0 ps at SS on ``ring_out`` (the ring output registers clocked
-       180 ps before the budget's reference register) and -13.5 ps at FF
-       on south port inputs; its ECO repair (T26e) reaches setup -45.3 ps
-       (2 endpoints, ``u_bank3/slot_lose_vld[1]``) and hold +5.0 ps at FF
-       on estimates; after its route of every net setup -96.9 ps and
-       hold -24.5 ps at SS, -1.2 ps at FF (T26e)
+       run. T30e (earlier ring node, routed after its ECO on the
+       partitions' final views): setup +17.6 ps at SS, hold +21.7 ps at
+       SS and +1.4 ps at FF on the flow's own extraction, not yet read by
+       sign-off
      - The ports meet setup (3.3, T23). Hold at the ports binds the chip
        until a routed strip meets it: T23's minimum input delays of
        37.0 ps (south), 20.4 ps (north) and 35.6 ps (``ring_in``) at FF.
-       T26's ``ring_out`` misses its minimum delay of 0 by 87.0 ps at SS.
+       T30e meets hold at both corners on the flow's extraction.
    * - 3
      - The partitions' FF views carry the late clock-to-output for the
        early one (T23f)
