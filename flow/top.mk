@@ -23,7 +23,7 @@ VIEW_FILES = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef \
                $(foreach corner,SS TT FF,$(VIEWS)/$(partition)_$(corner).lib))
 
 .PHONY: lce_top-synth lce_top-views lce_top-floorplan lce_top-place lce_top-grt lce_top-cts lce_top-clock lce_top-route \
-  lce_top-gds lce_top-eco
+  lce_top-gds lce_top-eco lce_top-views-check
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS, so only the command line can add DFFHQx4,
@@ -194,3 +194,11 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco_repair.odb $(TOP_SDC) $(SESSION) flow
 	  $(OPENROAD_ROUTE) flow/scripts/eco_route_lce_top.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/6_eco_route.log
 	$(call stream_gds,lce_top)
+
+# The routed top timed again on the views now in build/views (a report, no verdict), for
+# a top routed or repaired on earlier views of a partition: make lce_top-views-check, with
+# VIEWS_CHECK_SPEF=$(TOP_BUILD)/6_route.spef for the route stage's 6_final.odb.
+VIEWS_CHECK_SPEF ?= $(TOP_BUILD)/6_final.spef
+lce_top-views-check:
+	VIEWS_CHECK_SPEF=$(VIEWS_CHECK_SPEF) $(OPENROAD) flow/scripts/views_check_lce_top.tcl > $(TOP_BUILD)/6_views_check.log 2>&1
+	@grep -E 'FLW-07(33|42|43)' $(TOP_BUILD)/6_views_check.log

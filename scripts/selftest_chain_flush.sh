@@ -16,7 +16,8 @@ rm -rf "$dir"
 mkdir -p "$dir"
 [ -s "$good" ] || { echo "SELFTEST FAIL: no netlist $good"; exit 1; }
 
-# The chains' order from the trace of the good netlist
+# The chains' order from the trace of the good netlist. The cut flop's D, which the spoil
+# puts on its SI, is a net or an input port, as the netlist has it: the trace names either.
 python3 scripts/chain_trace.py "$good" "$dir" > "$dir/trace_good.log" 2>&1 \
   || { echo "SELFTEST FAIL: trace of $good: $(tail -1 "$dir/trace_good.log")"; exit 1; }
 flop() { awk -F'\t' -v k="$1" -v i="$2" '$1 == k && $2 == i { print $3 }' "$dir/flops.tsv"; }
@@ -100,7 +101,7 @@ expect() {
   fi
 }
 expect cut_swap "| 2 | 199 | - | - |"
-expect cut_swap "breaks after $cut_before (position 199 from scan_in[2]): $cut_before reaches 0 scan inputs; back from scan_out[2] 369 flops, SI of $cut_flop comes from net"
+expect cut_swap "breaks after $cut_before (position 199 from scan_in[2]): $cut_before reaches 0 scan inputs; back from scan_out[2] 369 flops, SI of $cut_flop comes from"
 expect cut_swap "FAIL F3"
 expect cut_swap "starts at scan_in[4]"
 expect cut_swap "starts at scan_in[3]"
