@@ -10,20 +10,22 @@ Partition budgets.
 
 **State.** The strip is not signed off. Its latest layouts:
 
-1. ``lce_bank``: SIGNOFF PASS, 28 checks passed (S8) on layout R16f: die
+1. ``lce_bank``: SIGNOFF PASS, 28 checks passed (S11) on layout R17: die
    202.716 x 151.740 um, 30,760 um2 against the goal of 30,800 um2; setup
-   +11.5 ps at SS, hold +5.0 ps at FF.
-2. ``lce_xbar``: SIGNOFF OPEN, 26 checks passed (S10) on layout X22f,
+   +13.9 ps at SS, hold +4.8 ps at FF.
+2. ``lce_xbar``: SIGNOFF OPEN, 26 checks passed (S12) on layout X23e,
    open only on its area goal: die 90.396 x 139.860 um, 12,643 um2 against
    the goal of 7,700 um2; setup +20.9 ps at SS, hold +4.8 ps at SS and
    +5.6 ps at FF, no slew miss.
-3. ``lce_top``: on the earlier ring node, routed clean on those
-   partitions' final views after its ECO (T30e): die 989.388 x 214.380 um,
-   212,105 um2, 4.62 : 1 (section 1.2); setup +17.6 ps at SS, hold +1.4 ps
-   at FF on the flow's own extraction, 14 slew misses; not signed off. The
-   ring node now takes an answer in the header cycle of an addressed fetch
-   (Interface and function, R29; ``8428737``), which changes the top's RTL
-   only: the top is being laid out again on it (T31p, placed). The ring
+3. ``lce_top``: the ring node takes an answer in the header cycle of an
+   addressed fetch (Interface and function, R29; ``8428737``), which
+   changes the top's RTL only. On it the top is routed clean on the
+   partitions' global-route views (T32): die 989.388 x 214.380 um, 212,105
+   um2, 4.62 : 1 (section 1.2). On those partitions' final views it reads
+   setup -9.5 ps at SS and hold -36.0 ps at FF on 642 endpoints, with 167
+   slew misses (T32v), before its post-route ECO; not signed off. On the
+   earlier ring node its ECO met setup and hold on the flow's own
+   extraction (T30e). The ring
    node's registers but its output register sit in the controller's region
    at the west end (``40e834a``, T24).
 4. T23 remains the last whole layout of the strip to go through sign-off,
@@ -881,12 +883,11 @@ item says what it means for the chip.
    * - 1
      - Crossbar and strip not signed off (pending rows ``lce_top:levels``
        and every other row below)
-     - the bank SIGNOFF PASS, 28 checks passed (S8, R16f); the
-       crossbar SIGNOFF OPEN on its area goal alone (S10, X22f); the
-       strip on the earlier ring node routed clean after its ECO on the
-       partitions' final views (T30e: setup +17.6 ps at SS, hold +1.4 ps
-       at FF), not signed off, and laid out again on the new ring node
-       (T31p, placed); T23, the last strip through sign-off, SIGNOFF FAIL,
+     - the bank SIGNOFF PASS, 28 checks passed (S11, R17); the
+       crossbar SIGNOFF OPEN on its area goal alone (S12, X23e); the
+       strip on the new ring node routed clean (T32) and not yet
+       repaired on the partitions' final views (T32v: setup -9.5 ps at
+       SS, hold -36.0 ps at FF), not signed off; T23, the last strip through sign-off, SIGNOFF FAIL,
        23 checks passed
      - Every hand-off file of the strip is first-pass; none is for
        release.

@@ -7,13 +7,13 @@ lce_bank,core_area_um2,29999.2
 lce_bank,die_area_um2,30760.1
 lce_bank,excepted_endpoints,0
 lce_bank,exceptions,2
-lce_bank,hold_slack_ns,0.005035
+lce_bank,hold_slack_ns,0.004814
 lce_bank,period_ns,1.111
-lce_bank,power_mw,69.5557
-lce_bank,setup_slack_ns,0.011505
+lce_bank,power_mw,69.5579
+lce_bank,setup_slack_ns,0.01386
 lce_bank,synth_cells,54285
 lce_bank,timed_endpoints,30430
-lce_bank,wire_length_um,622994
+lce_bank,wire_length_um,622991
 lce_top,bench_cut_bits_per_cycle,2048
 lce_top,bench_cycles,3412
 lce_top,bench_decision_latency_cycles,11
