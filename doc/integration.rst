@@ -19,24 +19,23 @@ Partition budgets.
    +5.6 ps at FF, no slew miss.
 3. ``lce_top``: the ring node takes an answer in the header cycle of an
    addressed fetch (Interface and function, R29; ``8428737``), which
-   changes the top's RTL only. On it the top is routed clean on the
-   partitions' global-route views (T32): die 989.388 x 214.380 um, 212,105
-   um2, 4.62 : 1 (section 1.2). On those partitions' final views it reads
-   setup -9.5 ps at SS and hold -36.0 ps at FF on 642 endpoints, with 167
-   slew misses (T32v), before its post-route ECO; not signed off. On the
-   earlier ring node its ECO met setup and hold on the flow's own
-   extraction (T30e). The ring
-   node's registers but its output register sit in the controller's region
-   at the west end (``40e834a``, T24).
-4. T23 remains the last whole layout of the strip to go through sign-off,
-   at ``cc36861`` (RTL frozen at ``a73bfea``; bank layout R6, crossbar
-   layout R5): SIGNOFF FAIL, 23 checks passed (Runs, T23 item 4).
+   changes the top's RTL only. On it the top is laid out again on the
+   partitions' final views and repaired after routing (T33e): die 989.388
+   x 214.380 um, 212,105 um2, 4.62 : 1 (section 1.2). Its sign-off (S13)
+   gives SIGNOFF OPEN, 25 checks passed: hold -1.1 ps at FF on one endpoint, 11 pins over the
+   slew limit, port skew of ``clk`` 69.8 ps at SS against 55.6 ps and
+   clock slew 94.5 ps on 2 clock pins, and the crossbar's open run;
+   static drop 2.298% on VDD and 1.896% on VSS. The ring node's registers but its output
+   register sit in the controller's region at the west end (``40e834a``,
+   T24).
+4. Flat timing across the three final layouts fails (T33f): setup -26.9
+   ps at SS on one endpoint into a bank's clock gate, hold -9.0 ps at FF
+   on 53 endpoints across the partitions' edges.
 
 Section 1.2 gives the T25/T26 outline beside T23's. Every other figure
-below is T23's unless its row or sentence names another run, and none is
-final: the top's post-route ECO, the grid PG9, the resistance-aware global
-route (T23r1) and the ring clock leaf repeaters are in the flow, but no
-strip built with them has been through sign-off (section 7). Figures of the hand-off and the port timing
+below is T23's (at ``cc36861``, RTL frozen at ``a73bfea``, bank layout R6,
+crossbar layout R5, SIGNOFF FAIL with 23 checks passed) unless its row or
+sentence names another run; the state above is S13's. Figures of the hand-off and the port timing
 were read from T23's DEF and sign-off tables by ``scripts/def_edges.py``
 and ``scripts/port_timing.py``
 (runs/reports/lce_top_handoff_t23.txt). Slack is in ps; setup at SS, hold
@@ -885,27 +884,22 @@ item says what it means for the chip.
        and every other row below)
      - the bank SIGNOFF PASS, 28 checks passed (S11, R17); the
        crossbar SIGNOFF OPEN on its area goal alone (S12, X23e); the
-       strip on the new ring node routed clean (T32) and not yet
-       repaired on the partitions' final views (T32v: setup -9.5 ps at
-       SS, hold -36.0 ps at FF), not signed off; T23, the last strip through sign-off, SIGNOFF FAIL,
-       23 checks passed
+       strip on the new ring node after its post-route ECO (T33e)
+       SIGNOFF OPEN, 25 checks passed (S13); flat timing fails (T33f)
      - Every hand-off file of the strip is first-pass; none is for
        release.
    * - 2
      - Top slack (``lce_top:slack``)
-     - T23: setup -85.3 ps at SS on 55 endpoints inside the top (bank
-       3's readback answer, the crossbar's collision count into the
-       status counter); hold -37.0 ps at FF on 747 endpoints, 717 of
-       them from ports; the ECO repair on T23's SPEF reaches +5.2 and
-       +5.0 ps on placement estimates (T23e), its detailed route has not
-       run. T30e (earlier ring node, routed after its ECO on the
-       partitions' final views): setup +17.6 ps at SS, hold +21.7 ps at
-       SS and +1.4 ps at FF on the flow's own extraction, not yet read by
-       sign-off
+     - S13 (T33e): setup +18.1 ps at SS, hold -1.1 ps at FF on one
+       endpoint (the controller's readback line into ``u_bank3``); flat
+       timing (T33f): setup -26.9 ps at SS into a bank's clock gate and
+       hold -9.0 ps at FF on 53 endpoints across the partitions' edges.
+       T23 (earlier ring node): setup -85.3 ps at SS, hold -37.0 ps at FF
+       on 747 endpoints
      - The ports meet setup (3.3, T23). Hold at the ports binds the chip
        until a routed strip meets it: T23's minimum input delays of
        37.0 ps (south), 20.4 ps (north) and 35.6 ps (``ring_in``) at FF.
-       T30e meets hold at both corners on the flow's extraction.
+       S13 meets hold at the ports at both corners.
    * - 3
      - The partitions' FF views carry the late clock-to-output for the
        early one (T23f)

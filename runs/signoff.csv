@@ -15,21 +15,21 @@ lce_bank,synth_cells,54285
 lce_bank,timed_endpoints,30430
 lce_bank,wire_length_um,622991
 lce_top,bench_cut_bits_per_cycle,2048
-lce_top,bench_cycles,3412
+lce_top,bench_cycles,3394
 lce_top,bench_decision_latency_cycles,11
-lce_top,cell_area_um2,8046.42
-lce_top,core_area_um2,257694
-lce_top,die_area_um2,260318
+lce_top,cell_area_um2,6830.95
+lce_top,core_area_um2,209510
+lce_top,die_area_um2,212105
 lce_top,excepted_endpoints,628
 lce_top,exceptions,16
-lce_top,hold_slack_ns,-0.036988
+lce_top,hold_slack_ns,-0.001135
 lce_top,max_delays_ns,1.111
 lce_top,period_ns,1.111
-lce_top,power_mw,357.787
-lce_top,setup_slack_ns,-0.085341
-lce_top,synth_cells,9033
+lce_top,power_mw,352.202
+lce_top,setup_slack_ns,0.018077
+lce_top,synth_cells,8989
 lce_top,timed_endpoints,23585
-lce_top,wire_length_um,1.71499e+06
+lce_top,wire_length_um,1.73391e+06
 lce_xbar,bench_cut_bits_per_cycle,2048
 lce_xbar,bench_cycles,3394
 lce_xbar,bench_decision_latency_cycles,11
