@@ -173,7 +173,7 @@ build/signoff/lce_xbar.stamp: build/lce_xbar/6_eco_vt.odb build/lce_xbar/1_synth
 	rm -f $@
 	$(call signoff_run,lce_xbar)
 
-build/signoff/lce_top.stamp: build/lce_top/6_eco_final.odb build/lce_top/1_synth.v signoff/lce_top.toml \
+build/signoff/lce_top.stamp: build/lce_top/6_eco.odb build/lce_top/1_synth.v signoff/lce_top.toml \
 		signoff/lce_top.limits.toml $(SIGNOFF_INPUTS) build/signoff/lce_bank.stamp build/signoff/lce_xbar.stamp
 	rm -f $@
 	$(call signoff_run,lce_top)
@@ -182,7 +182,7 @@ build/signoff/lce_top.stamp: build/lce_top/6_eco_final.odb build/lce_top/1_synth
 # 48 through the partitions' netlists, and the self-tests of both scripts (Makefile targets
 # chain-flush, chain-flush-lce_top and their self-tests, about an hour in all). The netlists
 # are the ECO stages' 6_final.v.
-signoff-chains: build/lce_bank/6_eco_vt.odb build/lce_xbar/6_eco_vt.odb build/lce_top/6_eco_final.odb
+signoff-chains: build/lce_bank/6_eco_vt.odb build/lce_xbar/6_eco_vt.odb build/lce_top/6_eco.odb
 	$(MAKE) --no-print-directory chain-flush-lce_bank chain-flush-lce_xbar selftest-chain-flush \
 		chain-flush-lce_top selftest-chain-flush-top
 

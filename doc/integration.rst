@@ -27,10 +27,10 @@ Partition budgets.
    clock slew 94.5 ps on 2 clock pins, and the crossbar's open run;
    static drop 2.298% on VDD and 1.896% on VSS. The ring node's registers but its output
    register sit in the controller's region at the west end (``40e834a``,
-   T24). A final ECO on the routed wires (T34: one clock padding buffer
-   out of ``g_port[1]``'s branch, hold and slew repair) meets hold on the
-   flow's extraction, but its route ends with 472 router markers, so the
-   hand-off stays on T33e until a clean final layout is signed off.
+   T24). The top's ECO stage now balances the port registers' clock
+   arrivals and repairs hold with the top's own margin before its route of
+   every net; no layout of it is signed off yet, so the hand-off stays on
+   T33e.
 4. Flat timing across the three final layouts fails (T33f): setup -26.9
    ps at SS on one endpoint into a bank's clock gate, hold -9.0 ps at FF
    on 53 endpoints across the partitions' edges.
@@ -898,9 +898,7 @@ item says what it means for the chip.
        timing (T33f): setup -26.9 ps at SS into a bank's clock gate and
        hold -9.0 ps at FF on 53 endpoints across the partitions' edges.
        T23 (earlier ring node): setup -85.3 ps at SS, hold -37.0 ps at FF
-       on 747 endpoints. The final ECO's layout T34 reads setup +17.9 ps
-       at SS and hold +1.2 ps at FF on the flow's extraction, but its
-       route ends with 472 router markers and it is not signed off
+       on 747 endpoints
      - The ports meet setup (3.3, T23). Hold at the ports binds the chip
        until a routed strip meets it: T23's minimum input delays of
        37.0 ps (south), 20.4 ps (north) and 35.6 ps (``ring_in``) at FF.

@@ -23,7 +23,7 @@ VIEW_FILES = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef \
                $(foreach corner,SS TT FF,$(VIEWS)/$(partition)_$(corner).lib))
 
 .PHONY: lce_top-synth lce_top-views lce_top-floorplan lce_top-place lce_top-grt lce_top-cts lce_top-clock lce_top-route \
-  lce_top-gds lce_top-eco lce_top-eco-final lce_top-views-check
+  lce_top-gds lce_top-eco lce_top-balance-probe lce_top-views-check
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS, so only the command line can add DFFHQx4,
@@ -89,7 +89,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_2_pins.odb flow/scripts/pdn_lce_top
 	$(OPENROAD) flow/scripts/pdn_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/2_3_pdn.log
 
 # The top's pin order from its final database (after the ECO stage), committed.
-doc/pin_order_lce_top.txt: $(TOP_BUILD)/6_eco_final.odb flow/scripts/pin_order.py
+doc/pin_order_lce_top.txt: $(TOP_BUILD)/6_eco.odb flow/scripts/pin_order.py
 	openroad -exit -no_init -python flow/scripts/pin_order.py $(TOP_BUILD)/6_final.odb $@ > $(TOP_BUILD)/pin_order.log 2>&1
 
 # SCAN AND PLACEMENT
@@ -170,9 +170,23 @@ ECO_SPEF_SS ?= $(TOP_BUILD)/6_route.spef
 ECO_SPEF_FF ?= $(TOP_BUILD)/6_route.spef
 # The resizer's own default, in percent of the instances (62,200 in T21b's route).
 ECO_HOLD_BUFFER_PERCENT ?= 20
-ECO_ENV = ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+# Hold margin of the top's repair, in ps at FF beyond the SDC's uncertainty. The ECO route
+# that follows routes every net again, and took the repair's estimate of +5.0 ps at FF to
+# -3.7 ps (T29e), +1.4 ps (T30e) and -1.1 ps (T33e): up to 8.7 ps, so the top repairs
+# with 12 ps where the partitions take ECO_HOLD_MARGIN (flow/partition.mk).
+lce_top_ECO_HOLD_MARGIN ?= 12
+# The port registers' window about their mean clock arrival that the repair's clock
+# balance aims for, in ps at SS on the route's extraction (port_balance_lce_top.tcl).
+# Sign-off's limit is 55.6 ps at every corner; it read T33e's spread 4.5 ps wider than the
+# flow's measure, and T34's route of the balanced nets added 6.3 ps to the estimate.
+lce_top_ECO_PORT_TOLERANCE ?= 35
+# Clock-pin slew at SS, in ps, above which a register's padding buffer moves towards it
+# (sign-off's limit: 60 ps at TT).
+lce_top_ECO_CLOCK_SLEW ?= 55
+ECO_ENV = ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) ECO_HOLD_MARGIN=$(lce_top_ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT)
+  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_PORT_TOLERANCE=$(lce_top_ECO_PORT_TOLERANCE) \
+  ECO_CLOCK_SLEW=$(lce_top_ECO_CLOCK_SLEW)
 
 # The second stage's wires (flow/scripts/eco_route_lce_top.tcl): 0 routes every net again,
 # 1 keeps the wires that the repair left. Every net again moved T26's setup by 51.6 ps
@@ -183,7 +197,8 @@ lce_top_ECO_KEEP_WIRES ?= 0
 lce_top-eco: $(TOP_BUILD)/6_eco.odb
 
 $(TOP_BUILD)/6_eco_repair.odb: $(TOP_BUILD)/6_route.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) \
-    $(VIEW_FILES) $(TOP_SDC) $(SESSION) flow/scripts/eco_repair_lce_top.tcl
+    $(VIEW_FILES) $(TOP_SDC) $(SESSION) flow/scripts/eco_repair_lce_top.tcl \
+    flow/scripts/port_skew_lce_top.tcl flow/scripts/port_balance_lce_top.tcl
 	$(ECO_ENV) $(OPENROAD) flow/scripts/eco_repair_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/6_eco_repair.log
 
 # 6_final.* belong to the route rule as well; the GDS is streamed here, as the
@@ -196,36 +211,13 @@ $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef &: $(TOP_BUILD)/6_eco_repair.odb 
 	cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_eco.spef
 	$(call stream_gds,lce_top)
 
-# FINAL ECO
-# The ECO route (above) routes every net again, so that no repair has seen its wires. The
-# final ECO repairs on them: the port registers' clock balance, slew and hold at SS and FF
-# (flow/scripts/eco_final_lce_top.tcl), on the ECO route's extraction (6_eco.spef, as the
-# route stage's 6_final.spef is written over); then the nets it touched are routed among
-# the kept wires, the top is filled, and 6_final.odb, .def, .v, .spef and .gds are written
-# again (flow/scripts/eco_final_route_lce_top.tcl). ECO_FINAL_TOLERANCE is the port
-# registers' window about their mean that the balance aims for, in ps at SS: sign-off's
-# limit is 55.6 ps.
-ECO_FINAL_SPEF_SS ?= $(TOP_BUILD)/6_eco.spef
-ECO_FINAL_SPEF_FF ?= $(TOP_BUILD)/6_eco.spef
-ECO_FINAL_TOLERANCE ?= 40
-# Clock-pin slew at SS, in ps, above which a register's padding buffer moves towards it
-# (sign-off's limit: 60 ps at TT).
-ECO_FINAL_CLOCK_SLEW ?= 55
-ECO_FINAL_ENV = ECO_FINAL_SPEF_SS=$(ECO_FINAL_SPEF_SS) ECO_FINAL_SPEF_FF=$(ECO_FINAL_SPEF_FF) \
-  ECO_FINAL_TOLERANCE=$(ECO_FINAL_TOLERANCE) ECO_FINAL_CLOCK_SLEW=$(ECO_FINAL_CLOCK_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
-
-lce_top-eco-final: $(TOP_BUILD)/6_eco_final.odb
-
-$(TOP_BUILD)/6_eco_final_repair.odb: $(TOP_BUILD)/6_eco.odb $(ECO_FINAL_SPEF_SS) $(ECO_FINAL_SPEF_FF) \
-    $(VIEW_FILES) $(TOP_SDC) $(SESSION) flow/scripts/eco_final_lce_top.tcl flow/scripts/port_skew_lce_top.tcl
-	$(ECO_FINAL_ENV) $(OPENROAD) flow/scripts/eco_final_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/6_eco_final_repair.log
-
-$(TOP_BUILD)/6_eco_final.odb: $(TOP_BUILD)/6_eco_final_repair.odb $(TOP_SDC) $(SESSION) \
-    flow/scripts/eco_final_route_lce_top.tcl flow/scripts/port_skew_lce_top.tcl $(lce_top_GDS)
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_FINAL_TOLERANCE=$(ECO_FINAL_TOLERANCE) \
-	  $(OPENROAD_ROUTE) flow/scripts/eco_final_route_lce_top.tcl 2>&1 | tee $(TOP_BUILD)/6_eco_final_route.log
-	$(call stream_gds,lce_top)
+# BALANCE PROBE
+# The ECO repair's first part alone: the port register balance and the clock-pin slew
+# moves on the routed database and its extraction, reported, nothing written. It reads
+# the views now in build/views, which may be earlier than the ECO's.
+lce_top-balance-probe: $(TOP_BUILD)/6_route.odb
+	$(ECO_ENV) ECO_BALANCE_ONLY=1 $(OPENROAD) flow/scripts/eco_repair_lce_top.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/6_balance_probe.log
 
 # The routed top timed again on the views now in build/views (a report, no verdict), for
 # a top routed or repaired on earlier views of a partition: make lce_top-views-check, with

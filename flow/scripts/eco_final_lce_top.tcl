@@ -4,6 +4,10 @@ source flow/scripts/clear_lce_top.tcl
 source flow/scripts/port_skew_lce_top.tcl
 
 # FINAL ECO OF THE TOP, FIRST STEP: REPAIR ON THE ROUTED WIRES
+# Not part of the build: no make target of this tree runs it. It ran through the make
+# target lce_top-eco-final of commit b7b4f90 (flow/top.mk there), which sets its
+# environment; the ECO stage (eco_repair_lce_top.tcl) now balances the port registers
+# and repairs hold before the route of every net.
 # The routed top after its ECO route (6_eco.odb, before fill), timed on the extraction of
 # those wires (6_eco.spef, or sign-off's parasitics: ECO_FINAL_SPEF_SS and _FF). The ECO
 # route (eco_route_lce_top.tcl) routes every net again, so its result is the first that

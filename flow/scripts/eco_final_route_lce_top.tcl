@@ -3,6 +3,10 @@ source flow/scripts/checks.tcl
 source flow/scripts/port_skew_lce_top.tcl
 
 # FINAL ECO OF THE TOP, SECOND STEP: ROUTE AMONG THE KEPT WIRES
+# Not part of the build: no make target of this tree runs it. It ran through the make
+# target lce_top-eco-final of commit b7b4f90 (flow/top.mk there), which sets its
+# environment; the ECO stage (eco_repair_lce_top.tcl) now balances the port registers
+# and repairs hold before the route of every net.
 # The final repair (eco_final_lce_top.tcl, 6_eco_final_repair.odb) removed the wires of
 # the nets it touched and routed them globally. The router keeps every other wire and
 # routes those nets among them; fill follows, and 6_final.odb, .def, .v and .spef are

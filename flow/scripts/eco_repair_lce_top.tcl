@@ -1,14 +1,19 @@
 source flow/scripts/session_lce_top.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clear_lce_top.tcl
+source flow/scripts/port_skew_lce_top.tcl
+source flow/scripts/port_balance_lce_top.tcl
 
 # POST-ROUTE REPAIR OF THE TOP, FIRST ECO STAGE
 # The routed top before fill (6_route.odb). No repair runs after its detailed route, and
 # T21's sign-off read hold -105.3 ps at FF (1,466 endpoints) and -55.7 ps at SS, setup
 # -216.1 ps at SS and 159 pins over the slew limit. The setup miss is bank 3's readback
 # link, about 840 um in one cycle (run T21, item 11a): an RTL stage, not a repair.
-# The wires stay but on the nets that the repair touches; eco_route_lce_top.tcl routes
-# the top again along its guides.
+# The repair first balances the port registers' clock arrivals on the routed wires
+# (port_balance_lce_top.tcl): the tree stage pads on placement estimates, and T33e's
+# sign-off read the port skew of clk at 69.8 ps against 55.6 ps (S13). It then repairs
+# slew, setup and hold. The wires stay but on the nets that the repair touches;
+# eco_route_lce_top.tcl routes the top again along its guides.
 set build $::env(TOP_BUILD)
 read_db $build/6_route.odb
 set ::clock_tree_built 1
@@ -44,25 +49,30 @@ utl::info FLW 730 "$renamed partition clock repeaters renamed as in 6_final.odb"
 # timed the 6,490 hold buffers of a first try without wires (T21e). The estimate
 # comes first, on the platform's layer RC from the constraints, and the SPEF
 # replaces it on every net.
-set spefs [dict create SS $::env(ECO_SPEF_SS) FF $::env(ECO_SPEF_FF)]
-dict for {corner spef} $spefs {
+set ::spefs [dict create SS $::env(ECO_SPEF_SS) FF $::env(ECO_SPEF_FF)]
+dict for {corner spef} $::spefs {
   if { ![file exists $spef] || [file mtime $spef] < [file mtime $build/6_route.odb] } {
     utl::error FLW 731 "$spef is missing or older than $build/6_route.odb"
   }
 }
-read_constraints
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-foreach pass {wires budgets} {
-  dict for {corner spef} $spefs {
-    read_spef -corner $corner $spef
+# Read again after the clock balance: the budgets follow the mean arrival, and a net
+# that the balance makes is not in the SPEF and keeps its estimate.
+proc load_parasitics {} {
+  read_constraints
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  foreach pass {wires budgets} {
+    dict for {corner spef} $::spefs {
+      read_spef -corner $corner $spef
+    }
+    if { $pass eq "wires" } {
+      read_constraints
+      set_wire_rc -clock -layer M5
+    }
   }
-  if { $pass eq "wires" } {
-    read_constraints
-    set_wire_rc -clock -layer M5
-  }
+  report_parasitic_annotation
 }
-report_parasitic_annotation
+load_parasitics
 
 # Worst slack, hold endpoints and electrical misses of one step.
 proc report_eco_timing { step } {
@@ -76,6 +86,9 @@ proc report_eco_timing { step } {
 }
 report_eco_timing "routed parasitics"
 check_constraints
+set ::tolerance $::env(ECO_PORT_TOLERANCE)
+set registers [port_registers]
+report_port_skew "routed parasitics" $registers
 
 # SNAPSHOT
 # Cells by master and place, nets by their pins, to find afterwards which wires to remove.
@@ -96,15 +109,62 @@ proc snapshot { } {
   return [list $cells $nets]
 }
 lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+# PORT REGISTER BALANCE AND CLOCK-PIN SLEW (port_balance_lce_top.tcl)
+# Flavour swaps first, timed on the extracted wires; then, while registers stay late,
+# at most three rounds of padding removal; each change is timed again. ECO_PORT_TOLERANCE
+# is the window about the port registers' mean that the balance aims for, in ps at SS on
+# the flow's extraction; sign-off's limit is 55.6 ps, and it read T33e's spread 4.5 ps
+# wider than this measure (S13). Setup stays at ECO_SETUP_MARGIN, or at its value here
+# where that is lower.
+set setup_floor [expr { min([sta::worst_slack -max -corner SS], $::env(ECO_SETUP_MARGIN)) }]
+set swaps [flavour_balance $registers $setup_floor]
+set bypassed 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  lassign [port_spread $registers] spread
+  if { $spread <= $::tolerance } {
+    break
+  }
+  set taken [balance_round $registers]
+  if { ![llength $taken] } {
+    break
+  }
+  foreach buffer $taken {
+    bypass_buffer $buffer
+    incr bypassed
+  }
+  load_parasitics
+  report_port_skew "padding removal, round $round" $registers
+}
+utl::info FLW 770 "[expr { [llength $swaps] / 3 }] flavour swaps, $bypassed padding buffers taken out of the clock tree"
+if { [llength $swaps] || $bypassed } {
+  load_parasitics
+}
+report_port_skew "after the balance" $registers
+report_eco_timing "after the balance"
+set padding [padding_moves $::env(ECO_CLOCK_SLEW)]
+utl::info FLW 776 "[expr { [llength $padding] / 3 }] padding buffers move for clock-pin slew over $::env(ECO_CLOCK_SLEW) ps at SS"
+# ECO_BALANCE_ONLY=1 (make lce_top-balance-probe) stops here and writes nothing: the
+# balance on the routed database, to read before the whole stage runs.
+if { [info exists ::env(ECO_BALANCE_ONLY)] && $::env(ECO_BALANCE_ONLY) } {
+  utl::info FLW 777 "balance only: nothing written"
+  exit 0
+}
 
 # Every placed cell is locked, so that legalisation moves only the repair's new and
-# resized cells, and their neighbours' wires stay ('signoff help closing', ECOs).
+# resized cells and the moved padding buffers, and their neighbours' wires stay
+# ('signoff help closing', ECOs).
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+foreach {buffer x y} $padding {
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation $x $y
 }
 
 # REPAIR
@@ -116,8 +176,8 @@ foreach inst [$block getInsts] {
 # 3. Hold with ECO_HOLD_MARGIN at FF beyond the SDC's uncertainty, for the touched
 #    nets' new wires. Every earlier hold repair of the top stopped at the resizer's
 #    buffer limit (RSZ-0060, T21) or was left at placement estimates (T21b); the stop
-#    keeps what was inserted and is reported.
-global_route -start_incremental
+#    keeps what was inserted and is reported. ECO_HOLD_MARGIN is the top's own
+#    (lce_top_ECO_HOLD_MARGIN, top.mk): the ECO route that follows routes every net again.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 report_eco_timing "after repair_design"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
@@ -128,13 +188,15 @@ if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   utl::warn FLW 734 "hold repair stopped: $message"
 }
 report_eco_timing "after hold repair"
+report_port_skew "after hold repair" $registers
 
 # PLACEMENT
 # A resized cell is unlocked so that it may move if it grew. New cells on a partition
 # or the table SRAM, where the top has no rows, go to its nearest edge first.
 foreach inst $locked {
   set name [$inst getName]
-  if { [[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0] } {
+  if { [dict exists $cells_before $name]
+       && [[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0] } {
     $inst setPlacementStatus PLACED
   }
 }
